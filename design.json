@@ -34,10 +34,12 @@
     "rtl/lane/nra_lane.sv",
     "rtl/top/nra.sv",
     "rtl/top/nra_bist.sv",
+    "rtl/top/nra_bus_stage.sv",
     "rtl/top/nra_dispatch.sv",
     "rtl/top/nra_egress.sv",
     "rtl/top/nra_gather.sv",
     "rtl/top/nra_ingress.sv",
+    "rtl/top/nra_line_stage.sv",
     "rtl/top/nra_tap.sv"
   ],
   "inc": [],

@@ -50,10 +50,12 @@
       "rtl/common/sram_128x64.sv",
       "rtl/common/sram_256x128.sv",
       "rtl/top/nra_bist.sv",
+      "rtl/top/nra_bus_stage.sv",
       "rtl/top/nra_dispatch.sv",
       "rtl/top/nra_egress.sv",
       "rtl/top/nra_gather.sv",
       "rtl/top/nra_ingress.sv",
+      "rtl/top/nra_line_stage.sv",
       "rtl/top/nra_tap.sv",
       "rtl/top/nra.sv",
       "tb/nra_model_pkg.sv",

@@ -66,6 +66,11 @@ module nra
   logic [LANES-1:0] lane_level_credit;
   logic [LANES-1:0] lane_value_credit;
 
+  logic [LANES-1:0] lane_in_valid;
+  logic [LANES-1:0][KIND_BITS-1:0] lane_in_kind;
+  logic [LANES-1:0][7:0] lane_in_count;
+  logic [LANES-1:0][BEAT_BITS-1:0] lane_in_data;
+
   logic [LANES-1:0] lane_out_valid;
   logic [LANES-1:0][WORD_BITS-1:0] lane_out_data;
   logic [LANES-1:0][WORD_BITS/8-1:0] lane_out_keep;
@@ -75,6 +80,15 @@ module nra
   logic [LANES-1:0][TAG_BITS-1:0] lane_out_tag;
   logic [LANES-1:0] lane_out_last;
   logic [LANES-1:0] lane_out_credit;
+
+  logic [LANES-1:0] gather_valid;
+  logic [LANES-1:0][WORD_BITS-1:0] gather_data;
+  logic [LANES-1:0][WORD_BITS/8-1:0] gather_keep;
+  logic [LANES-1:0][1:0] gather_word;
+  logic [LANES-1:0][STREAM_BITS-1:0] gather_stream;
+  logic [LANES-1:0][ADDR_BITS-1:0] gather_addr;
+  logic [LANES-1:0][TAG_BITS-1:0] gather_tag;
+  logic [LANES-1:0] gather_last;
   logic [LANES-1:0] lane_release;
 
   logic [2*LANES-1:0] slot_ready;
@@ -191,14 +205,71 @@ module nra
     .in_data(in_data)
   );
 
+  // bus stages, one under each lane
+  nra_bus_stage u_bus_stage0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .bus_valid(in_valid[0]),
+    .bus_kind(in_kind),
+    .bus_count(in_count),
+    .bus_data(in_data),
+    .in_valid(lane_in_valid[0]),
+    .in_kind(lane_in_kind[0]),
+    .in_count(lane_in_count[0]),
+    .in_data(lane_in_data[0])
+  );
+
+  nra_bus_stage u_bus_stage1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .bus_valid(in_valid[1]),
+    .bus_kind(in_kind),
+    .bus_count(in_count),
+    .bus_data(in_data),
+    .in_valid(lane_in_valid[1]),
+    .in_kind(lane_in_kind[1]),
+    .in_count(lane_in_count[1]),
+    .in_data(lane_in_data[1])
+  );
+
+  nra_bus_stage u_bus_stage2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .bus_valid(in_valid[2]),
+    .bus_kind(in_kind),
+    .bus_count(in_count),
+    .bus_data(in_data),
+    .in_valid(lane_in_valid[2]),
+    .in_kind(lane_in_kind[2]),
+    .in_count(lane_in_count[2]),
+    .in_data(lane_in_data[2])
+  );
+
+  nra_bus_stage u_bus_stage3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .bus_valid(in_valid[3]),
+    .bus_kind(in_kind),
+    .bus_count(in_count),
+    .bus_data(in_data),
+    .in_valid(lane_in_valid[3]),
+    .in_kind(lane_in_kind[3]),
+    .in_count(lane_in_count[3]),
+    .in_data(lane_in_data[3])
+  );
+
   // lanes, west to east
   nra_lane u_lane0 (
     .clk(core_clk),
     .rst_n(early_rst_n),
-    .in_valid(in_valid[0]),
-    .in_kind(in_kind),
-    .in_count(in_count),
-    .in_data(in_data),
+    .in_valid(lane_in_valid[0]),
+    .in_kind(lane_in_kind[0]),
+    .in_count(lane_in_count[0]),
+    .in_data(lane_in_data[0]),
     .in_level_credit(lane_level_credit[0]),
     .in_value_credit(lane_value_credit[0]),
     .out_valid(lane_out_valid[0]),
@@ -223,10 +294,10 @@ module nra
   nra_lane u_lane1 (
     .clk(core_clk),
     .rst_n(early_rst_n),
-    .in_valid(in_valid[1]),
-    .in_kind(in_kind),
-    .in_count(in_count),
-    .in_data(in_data),
+    .in_valid(lane_in_valid[1]),
+    .in_kind(lane_in_kind[1]),
+    .in_count(lane_in_count[1]),
+    .in_data(lane_in_data[1]),
     .in_level_credit(lane_level_credit[1]),
     .in_value_credit(lane_value_credit[1]),
     .out_valid(lane_out_valid[1]),
@@ -251,10 +322,10 @@ module nra
   nra_lane u_lane2 (
     .clk(core_clk),
     .rst_n(early_rst_n),
-    .in_valid(in_valid[2]),
-    .in_kind(in_kind),
-    .in_count(in_count),
-    .in_data(in_data),
+    .in_valid(lane_in_valid[2]),
+    .in_kind(lane_in_kind[2]),
+    .in_count(lane_in_count[2]),
+    .in_data(lane_in_data[2]),
     .in_level_credit(lane_level_credit[2]),
     .in_value_credit(lane_value_credit[2]),
     .out_valid(lane_out_valid[2]),
@@ -279,10 +350,10 @@ module nra
   nra_lane u_lane3 (
     .clk(core_clk),
     .rst_n(early_rst_n),
-    .in_valid(in_valid[3]),
-    .in_kind(in_kind),
-    .in_count(in_count),
-    .in_data(in_data),
+    .in_valid(lane_in_valid[3]),
+    .in_kind(lane_in_kind[3]),
+    .in_count(lane_in_count[3]),
+    .in_data(lane_in_data[3]),
     .in_level_credit(lane_level_credit[3]),
     .in_value_credit(lane_value_credit[3]),
     .out_valid(lane_out_valid[3]),
@@ -304,20 +375,109 @@ module nra
     .scan_out(scan_out[31:24])
   );
 
+  // line stages, one under each lane
+  nra_line_stage u_line_stage0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .lane_valid(lane_out_valid[0]),
+    .lane_data(lane_out_data[0]),
+    .lane_keep(lane_out_keep[0]),
+    .lane_word(lane_out_word[0]),
+    .lane_stream(lane_out_stream[0]),
+    .lane_addr(lane_out_addr[0]),
+    .lane_tag(lane_out_tag[0]),
+    .lane_last(lane_out_last[0]),
+    .out_valid(gather_valid[0]),
+    .out_data(gather_data[0]),
+    .out_keep(gather_keep[0]),
+    .out_word(gather_word[0]),
+    .out_stream(gather_stream[0]),
+    .out_addr(gather_addr[0]),
+    .out_tag(gather_tag[0]),
+    .out_last(gather_last[0])
+  );
+
+  nra_line_stage u_line_stage1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .lane_valid(lane_out_valid[1]),
+    .lane_data(lane_out_data[1]),
+    .lane_keep(lane_out_keep[1]),
+    .lane_word(lane_out_word[1]),
+    .lane_stream(lane_out_stream[1]),
+    .lane_addr(lane_out_addr[1]),
+    .lane_tag(lane_out_tag[1]),
+    .lane_last(lane_out_last[1]),
+    .out_valid(gather_valid[1]),
+    .out_data(gather_data[1]),
+    .out_keep(gather_keep[1]),
+    .out_word(gather_word[1]),
+    .out_stream(gather_stream[1]),
+    .out_addr(gather_addr[1]),
+    .out_tag(gather_tag[1]),
+    .out_last(gather_last[1])
+  );
+
+  nra_line_stage u_line_stage2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .lane_valid(lane_out_valid[2]),
+    .lane_data(lane_out_data[2]),
+    .lane_keep(lane_out_keep[2]),
+    .lane_word(lane_out_word[2]),
+    .lane_stream(lane_out_stream[2]),
+    .lane_addr(lane_out_addr[2]),
+    .lane_tag(lane_out_tag[2]),
+    .lane_last(lane_out_last[2]),
+    .out_valid(gather_valid[2]),
+    .out_data(gather_data[2]),
+    .out_keep(gather_keep[2]),
+    .out_word(gather_word[2]),
+    .out_stream(gather_stream[2]),
+    .out_addr(gather_addr[2]),
+    .out_tag(gather_tag[2]),
+    .out_last(gather_last[2])
+  );
+
+  nra_line_stage u_line_stage3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .lane_valid(lane_out_valid[3]),
+    .lane_data(lane_out_data[3]),
+    .lane_keep(lane_out_keep[3]),
+    .lane_word(lane_out_word[3]),
+    .lane_stream(lane_out_stream[3]),
+    .lane_addr(lane_out_addr[3]),
+    .lane_tag(lane_out_tag[3]),
+    .lane_last(lane_out_last[3]),
+    .out_valid(gather_valid[3]),
+    .out_data(gather_data[3]),
+    .out_keep(gather_keep[3]),
+    .out_word(gather_word[3]),
+    .out_stream(gather_stream[3]),
+    .out_addr(gather_addr[3]),
+    .out_tag(gather_tag[3]),
+    .out_last(gather_last[3])
+  );
+
   // line gathers, one for each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_gather
     nra_gather u_gather (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
-      .out_valid(lane_out_valid[lane]),
-      .out_data(lane_out_data[lane]),
-      .out_keep(lane_out_keep[lane]),
-      .out_word(lane_out_word[lane]),
-      .out_stream(lane_out_stream[lane]),
-      .out_addr(lane_out_addr[lane]),
-      .out_tag(lane_out_tag[lane]),
-      .out_last(lane_out_last[lane]),
+      .out_valid(gather_valid[lane]),
+      .out_data(gather_data[lane]),
+      .out_keep(gather_keep[lane]),
+      .out_word(gather_word[lane]),
+      .out_stream(gather_stream[lane]),
+      .out_addr(gather_addr[lane]),
+      .out_tag(gather_tag[lane]),
+      .out_last(gather_last[lane]),
       .out_credit(lane_out_credit[lane]),
       .slot_ready(slot_ready[2 * lane +: 2]),
       .slot_wait(slot_wait[2 * lane +: 2]),
