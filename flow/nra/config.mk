@@ -107,6 +107,9 @@ export TOP_FENCE_CENTRE = u_dispatch.* u_bist.*
 export TOP_FENCE_CENTRE_WIDTH = 120
 export TOP_FENCE_EAST = u_egress.* u_queue* g_gather*.target* g_gather*.filling* g_gather*.slot_full* \
   g_gather*.slot_hold* g_gather*.completing* g_gather*.out_credit*
+# Each lane's bus and line stages, about 1,400 flops, stand in a strip this
+# deep under the lane, at about a fifth of its area
+export TOP_FENCE_STAGE_DEPTH = 24
 # Fences stop this far short of the lanes, and this far short of the core's
 # edges, where the ports' buffers stand: the placer keeps every cell that is
 # not in a fence out of it

@@ -80,3 +80,10 @@ fence centre $::env(TOP_FENCE_CENTRE) [list [list [expr {$centre - $half}] [expr
 set lane3_middle [expr {[lindex $lanes 3 0] + $lane_width / 2}]
 fence east $::env(TOP_FENCE_EAST) [list [list $lane3_middle [expr {$core_bottom + $edge}] [expr {$core_right - $edge}] $band_top] \
   [list [expr {$lane_east + $::env(TOP_FENCE_GAP)}] $band_top [expr {$core_right - $edge}] $core_top]]
+
+# Bus and line stages in a strip under their own lane, by its pins
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lane_x [lindex $lanes $lane 0]
+  fence stage$lane [list u_bus_stage$lane.* u_line_stage$lane.*] [list [list $lane_x \
+    [expr {$band_top - $::env(TOP_FENCE_STAGE_DEPTH)}] [expr {$lane_x + $lane_width}] $band_top]]
+}
