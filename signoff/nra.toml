@@ -61,7 +61,7 @@ model = ["models/sram_fault_pkg.sv", "models/fakeram_256x64.sv"]
 [[macro]]
 name = "nra_lane"
 lef = "build/nra/lane/nra_lane.lef"
-gds = "build/nra_lane/results/asap7/nra_lane/base/6_final.gds"
+gds = "build/nra_lane/results/asap7/nra_lane/eco/6_final.gds"
 lib = { slow = "build/nra/lane/nra_lane_slow.lib", typical = "build/nra/lane/nra_lane_typical.lib", fast = "build/nra/lane/nra_lane_fast.lib" }
 
 # Scan

@@ -22,13 +22,14 @@ TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(ASAP7_LIB)/$(macro).lib)
 # Lane views
 # ---------------------------------------------------------------------------
 
-# Abstract and timing views come from the lane's newest saved stage: the routed
-# lane once it exists, until then its clock tree, placement or floorplan.
+# Abstract and timing views come from the lane's newest saved stage: the lane
+# after its routing ECO once it exists, else the routed lane, until then its
+# clock tree, placement or floorplan.
 LANE_VIEWS := $(TOP_BUILD)/lane
 LANE_VIEW_LEF := $(LANE_VIEWS)/$(LANE).lef
 LANE_VIEW_CORNERS := slow typical fast
 LANE_VIEW_STAGES := 6_final 5_route 4_cts 3_place 2_floorplan
-LANE_VIEW_ODB ?= $(firstword $(wildcard $(foreach stage,$(LANE_VIEW_STAGES),$(LANE_RESULTS)/$(stage).odb)))
+LANE_VIEW_ODB ?= $(firstword $(wildcard $(LANE_ECO_RESULTS)/6_final.odb $(foreach stage,$(LANE_VIEW_STAGES),$(LANE_RESULTS)/$(stage).odb)))
 LANE_VIEW_SDC := constraints/$(LANE)_views.sdc
 lane_view_lib = $(LANE_VIEWS)/$(LANE)_$(1).lib
 

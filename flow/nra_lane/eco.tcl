@@ -85,6 +85,13 @@ foreach marker $markers {
   }
 }
 
+# Pass a clean layout on unchanged
+if {[llength $markers] == 0} {
+  puts "eco: nothing to reroute"
+  write_db $::env(FLOW_ECO_ODB)
+  exit
+}
+
 # Follow the edits in the global router
 global_route -start_incremental
 
