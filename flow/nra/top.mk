@@ -58,7 +58,7 @@ endef
 
 TOP_VIEWS := $(LANE_VIEW_LEF) $(foreach corner,$(LANE_VIEW_CORNERS),$(call lane_view_lib,$(corner)))
 
-.PHONY: lane-views top-synth top-place top-groute top-early top-image top-timing
+.PHONY: lane-views top-synth top-place top-groute top-route top-early top-image top-timing
 
 lane-views:
 	@test -n "$(LANE_VIEW_ODB)" || { echo "lane-views: no saved lane stage under $(LANE_RESULTS)"; exit 1; }
@@ -141,6 +141,8 @@ $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_H
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb))
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/trunk.tcl $(TOP_HOOKS)/post_cts.tcl))
 $(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/grt.tcl $(TOP_TOOL_SETTINGS)))
+$(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb))
+$(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb))
 
 # Stage ends, as the stock flow names them
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
@@ -155,9 +157,19 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb
 	$(TOP_FLOW) do-4_cts
 	cp $(<:.odb=.def) $(@:.odb=.def)
 
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) do-5_route do-5_route.sdc
+	cp $(<:.odb=.def) $(@:.odb=.def)
+
+# The top's GDS holds the routed lane after its ECO
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds
+	$(TOP_FLOW) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds do-finish do-gds
+
 top-place: $(TOP_RESULTS)/3_place.odb
 
 top-groute: $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: $(TOP_RESULTS)/6_final.gds
 
 # Layout picture and routing demand map of a saved step; the map needs the
 # global route's guides
