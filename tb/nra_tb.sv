@@ -761,19 +761,25 @@ module nra_tb;
 
   task automatic test_virus();
     int pairs_per_lane;
-    pairs_per_lane = 6000;
+    pairs_per_lane = 20000;
     for (int lane = 0; lane < 4; lane++) begin
-      stimulus.push_config(lane, stimulus.nested(4, 2, 32'h0200_0000 * (lane + 1)), 0);
+      stimulus.push_config(lane, stimulus.one_depth(1, 32'h0200_0000 * (lane + 1)), 0);
     end
     wait_idle(1000, "configuration");
+
+    // Send 16-bit values, the widest at which a lane's output keeps up with eight pairs a cycle.
+    // They alternate every eight values, one value word. The two VALUES beats of a page are in
+    // opposite phase and swap order from page to page, so that back-to-back VALUES beats of a
+    // lane, and the beats that each entry of its value queue holds in turn, are inverted.
+    // Neighbouring lanes run in opposite phase for the shared bus.
     for (int lane = 0; lane < 4; lane++) begin
       record_source source;
-      source = new(stimulus.rng);
-      source.alternate = 1;
-      source.set_lengths(2, 2);
-      source.max_length[4] = 8;
-      source.min_length[4] = 8;
+      source = stimulus.plain_source(0);
+      source.set_lengths(12, 12);
       source.value_mode = VALUE_ALTERNATE;
+      source.value_run = 8;
+      source.value_beat = 64;
+      source.value_phase = lane;
       stimulus.add_job(lane, lane, pairs_per_lane, source, stimulus.full_pages());
     end
     begin_phase();

@@ -66,6 +66,9 @@ package nra_tb_stimulus_pkg;
     int leaf_null_percent;
     bit alternate;
     int value_mode;
+    int value_run;
+    int value_beat;
+    int value_phase;
     bit toggle[MAX_DEPTHS + 2];
     int unsigned value_count;
 
@@ -76,6 +79,9 @@ package nra_tb_stimulus_pkg;
       leaf_null_percent = 0;
       alternate = 0;
       value_mode = VALUE_RANDOM;
+      value_run = 1;
+      value_beat = 0;
+      value_phase = 0;
       value_count = 0;
       for (int k = 0; k <= MAX_DEPTHS; k++) begin
         min_length[k] = 1;
@@ -109,10 +115,15 @@ package nra_tb_stimulus_pkg;
       return toggle[k];
     endfunction
 
+    // Alternating values flip every value_run values. With value_beat set, the beats of values also
+    // take the phases 0, 1, 1, 0 in turn.
     function int unsigned next_value();
       int unsigned value;
+      int unsigned step;
+      step = value_count / value_run + value_phase;
+      if (value_beat > 0) step += value_count / value_beat + value_count / (2 * value_beat);
       case (value_mode)
-        VALUE_ALTERNATE: value = value_count[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
+        VALUE_ALTERNATE: value = step[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
         default: value = rng.next();
       endcase
       value_count++;
