@@ -590,8 +590,11 @@ virus (``+test=virus``), simulated on the final netlist, because a statistical
 stand-in for activity misses what a real workload does. The reference overview
 of the power-integrity tool pipeline makes this point in its stage on estimating
 the current and in its section "Where the methodology stops". The virus drives
-all lanes as fast as the streams carry, with four-deep nesting, alternating null
-and present entries and alternating value patterns, and egress is not stalled.
+all lanes at their full rate with one list depth, lists of 12 entries and 16-bit
+values that alternate between 0x5555 and 0xAAAA every value word, in opposite
+phase on neighbouring lanes and in the two value beats of a page, and egress is
+not stalled. Deeper nesting or 32-bit values would hold the lanes' output below
+their input rate, and nulls toggle fewer bits.
 It is chosen as the worst case rather than a typical load, in the way the
 section "Determining worst-case excitation test pattern" of *What is enough?
 VDDQ Package Power Integrity Analysis with a DDR4 PHY* chooses its stimulus. The
