@@ -80,6 +80,9 @@ export MACRO_ROWS_HALO_Y = 2
 
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Routing capacity for the placer and the global router
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -108,8 +111,10 @@ export TOP_FENCE_CENTRE_WIDTH = 120
 export TOP_FENCE_EAST = u_egress.* u_queue* g_gather*.target* g_gather*.filling* g_gather*.slot_full* \
   g_gather*.slot_hold* g_gather*.completing* g_gather*.out_credit*
 # Each lane's bus and line stages, about 1,400 flops, stand in a strip this
-# deep under the lane, at about a fifth of its area
+# deep under the lane, at about a fifth of its area, below a channel kept free
+# of cells where the lane's 1,404 pins on M3 and M5 fan out
 export TOP_FENCE_STAGE_DEPTH = 24
+export TOP_PIN_CHANNEL = 12
 # Fences stop this far short of the lanes, and this far short of the core's
 # edges, where the ports' buffers stand: the placer keeps every cell that is
 # not in a fence out of it

@@ -81,9 +81,17 @@ set lane3_middle [expr {[lindex $lanes 3 0] + $lane_width / 2}]
 fence east $::env(TOP_FENCE_EAST) [list [list $lane3_middle [expr {$core_bottom + $edge}] [expr {$core_right - $edge}] $band_top] \
   [list [expr {$lane_east + $::env(TOP_FENCE_GAP)}] $band_top [expr {$core_right - $edge}] $core_top]]
 
-# Bus and line stages in a strip under their own lane, by its pins
+# Bus and line stages in a strip under their own lane, below its pin channel
+set stage_top [expr {$band_top - $::env(TOP_PIN_CHANNEL)}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_x [lindex $lanes $lane 0]
   fence stage$lane [list u_bus_stage$lane.* u_line_stage$lane.*] [list [list $lane_x \
-    [expr {$band_top - $::env(TOP_FENCE_STAGE_DEPTH)}] [expr {$lane_x + $lane_width}] $band_top]]
+    [expr {$stage_top - $::env(TOP_FENCE_STAGE_DEPTH)}] [expr {$lane_x + $lane_width}] $stage_top]]
 }
+
+# Keep placement out of the channel under the lanes' pins. The blockage is
+# soft, since the rows' taps and end caps stand in it.
+set channel [odb::dbBlockage_create $block [ord::microns_to_dbu [lindex $lanes 0 0]] \
+  [ord::microns_to_dbu $stage_top] [ord::microns_to_dbu $lane_east] [ord::microns_to_dbu $lane_bottom]]
+$channel setSoft
+puts "floorplan: no cells under the lanes' pins from y = [format %.2f $stage_top] um"

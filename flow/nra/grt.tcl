@@ -4,5 +4,6 @@
 source $::env(TOP_TOOL_SETTINGS)
 
 # Keep the trunk and the H on M6 and M7, where their non-default rule lies;
-# the top's signals route on M2 to M7 and leave M8 and M9 to the grid
-set_routing_layers -signal M2-M7 -clock M6-M7
+# the top's signals route on M2 to M7 and leave M8 and M9 to the grid. The
+# capacity held back per layer is that of placement.
+source $::env(FASTROUTE_TCL)
