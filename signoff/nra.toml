@@ -1,10 +1,14 @@
 include = "signoff/nra.limits.toml"
 design = "design.json"
 
+# The routed top before (base) or after (eco) its timing ECO
+[vars]
+variant = "base"
+
 [files]
 synth = "build/nra/synth/nra.v"
-def = "build/nra/results/asap7/nra/base/6_final.def"
-gds = "build/nra/results/asap7/nra/base/6_final.gds"
+def = "build/nra/results/asap7/nra/$variant/6_final.def"
+gds = "build/nra/results/asap7/nra/$variant/6_final.gds"
 
 # Modes
 [[mode]]

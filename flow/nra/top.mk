@@ -130,7 +130,7 @@ $(TOP_RESULTS)/$(1).odb: $(2) $(TOP_COMMON) | $(TOP_VIEWS)
 endef
 
 $(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc))
-$(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/lane_row.tcl $(TOP_TOOL_SETTINGS)))
+$(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/lane_row.tcl $(TOP_TOOL_SETTINGS)))
 $(eval $(call top_step,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_HOOKS)/macros.tcl))
 $(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.odb))
 $(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_HOOKS)/pdn.tcl))
@@ -140,7 +140,7 @@ $(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_HOOKS
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_HOOKS)/resize.tcl))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb))
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/trunk.tcl $(TOP_HOOKS)/post_cts.tcl))
-$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/grt.tcl $(TOP_TOOL_SETTINGS)))
+$(eval $(call top_step,5_1_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_HOOKS)/grt.tcl $(TOP_HOOKS)/fastroute.tcl $(TOP_TOOL_SETTINGS)))
 $(eval $(call top_step,5_2_route,$(TOP_RESULTS)/5_1_grt.odb))
 $(eval $(call top_step,5_3_fillcell,$(TOP_RESULTS)/5_2_route.odb))
 
@@ -162,8 +162,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	cp $(<:.odb=.def) $(@:.odb=.def)
 
 # The top's GDS holds the routed lane after its ECO
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds
-	$(TOP_FLOW) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds do-finish do-gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds $(TOP_HOOKS)/final_report.tcl
+	$(TOP_FLOW) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-finish do-gds
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
@@ -193,3 +194,43 @@ top-timing:
 # Constraints and taps on the placed top
 top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_RESULTS)/3_place.def
+
+# ---------------------------------------------------------------------------
+# Timing ECO on the routed top
+# ---------------------------------------------------------------------------
+
+# The repair reads the wires that a sign-off run extracted from the routed top
+# (make top-slack), and its result is the fill stage of the flow variant eco.
+TOP_ECO_VARIANT := eco
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_ECO_VARIANT)
+TOP_SLACK_OUT := build/signoff/$(TOP)_slack
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+.PHONY: top-slack top-eco
+
+# Slack and electrical checks of the routed top, with its extracted wires
+top-slack:
+	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out $(TOP_SLACK_OUT) -D variant=base
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_HOOKS)/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(@:.odb=.sdc)
+	FLOW_ODB=$(TOP_RESULTS)/6_final.odb FLOW_SDC=$(TOP_RESULTS)/6_final.sdc FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	FLOW_SLOW_LIBS="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
+	FLOW_FAST_LIBS="$(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)" \
+	FLOW_SPEF_SLOW=$(TOP_SLACK_OUT)/parasitics/SS.spef FLOW_SPEF_FAST=$(TOP_SLACK_OUT)/parasitics/FF.spef \
+	FLOW_RC=$(ASAP7)/setRC.tcl FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
+	FLOW_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco.tcl 2>&1 | tee $(TOP_ECO_LOGS)/6_0_eco.log; \
+	test -f $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
