@@ -3,7 +3,7 @@ design = "design.json"
 
 # The routed top before (base) or after (eco) its timing ECO
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/nra/synth/nra.v"

@@ -19,6 +19,19 @@ set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(FLOW_ECO_REPORTS)
 
+# Rename each net that shares its name with a cell. Verilog keeps nets and
+# instances in one name space, so a netlist with both does not read, and the
+# extracted wires of such a net are taken for pins of the cell.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from cells of the same name"
+
 # Slack on the extracted wires
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -30,12 +43,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted wires. Setup first, with a margin for the wires
-# that the repair itself adds, then hold at the fast corner.
+# Repair on the extracted wires: slews first, then setup with a margin for
+# the wires that the repair itself adds, then hold at the fast corner.
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+
+# Delay tdo for the tester's hold. In shift and capture the TAP's falling-edge
+# flop reaches the port 22 ps before the hold time that the port budget asks
+# for, which the flow's own constraints, in functional mode, do not show. The
+# port's setup has most of the 20 ns test clock to spare.
+foreach step {1 2} {
+  insert_buffer -buffer_cell $::env(FLOW_TDO_DELAY_CELL) -net [get_nets -of_objects [get_ports tdo]] \
+    -buffer_name tdo_hold_$step -net_name tdo_hold_net_$step
+}
+report_checks -to [get_ports tdo] -path_delay min -digits 1
 detailed_placement
 check_placement
 
