@@ -1,5 +1,8 @@
 include = "signoff/nra.limits.toml"
 design = "design.json"
+# The timing audits of a mode take about an hour at this size; the default
+# time-out stopped the third
+patience = 6
 
 # The routed top before (base) or after (eco) its timing ECO
 [vars]
@@ -75,6 +78,12 @@ ports = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]", "scan_in[36
          "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]", "scan_out[37]", "scan_out[38]", "scan_out[39]"]
 stage = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and stitched into its eight chains after the first placement"
+
+# Inputs that the block reads nowhere
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "beats are framed by their kind and count in tuser and tkeep, so the ingress ignores tlast, as the interface specification states"
 
 # Crossings
 [[crossing]]

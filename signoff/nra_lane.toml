@@ -1,5 +1,8 @@
 include = "signoff/nra_lane.limits.toml"
 design = "designs/nra_lane.json"
+# The timing audits of a mode take about an hour at this size; the default
+# time-out stopped the third
+patience = 6
 
 [files]
 synth = "build/nra_lane/synth/nra_lane.v"
