@@ -98,8 +98,8 @@ reason = "BIST done enters a two-flop synchronizer on tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.lane_fail_seen*", "u_desc.u_collar.bist_fail*", "u_queue0.u_collar.bist_fail*", "u_queue1.u_collar.bist_fail*", "u_queue2.u_collar.bist_fail*", "u_queue3.u_collar.bist_fail*"]
-reason = "the fail bits are held from done until the next start or core reset, and the TAP captures them only while the synchronized done is 1"
+from = ["u_bist.lane_fail_seen*", "collar_fail_stage*"]
+reason = "the fail bits, and the top collars' fail bits in their stage registers by the TAP, are held from done until the next start or core reset, and the TAP captures them only while the synchronized done is 1"
 
 [[crossing]]
 scheme = "reset"
@@ -118,138 +118,139 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP controller, instruction and BIST start bit at once, and trst_n is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset whatever the timing of the release"
 
-# IR drop: VDD and VSS bumps on a 50 um grid in alternating columns, from
-# x = 22.3 and y = 17.1 on the 694.656 x 434.16 um outline, 14 columns of 9.
-# Each bump feeds its M9 strap at its centre and 8 um either side, within its
-# 16 um landing.
+# IR drop: VDD and VSS bumps on a 50 um grid in alternating columns, over the
+# M9 straps that the grid puts under them: VSS columns at x = 21.5 + 100k and
+# VDD columns at x = 71.5 + 100k um, each with nine bumps from y = 16.6 um,
+# 50 um apart. Each bump feeds its strap at its centre and 8 um either side,
+# within its 16 um landing; every point lies on both rails' straps' length.
 [power]
 sources.VDD = [
-  ["M9", 22.3, 9.1], ["M9", 22.3, 17.1], ["M9", 22.3, 25.1],
-  ["M9", 22.3, 59.1], ["M9", 22.3, 67.1], ["M9", 22.3, 75.1],
-  ["M9", 22.3, 109.1], ["M9", 22.3, 117.1], ["M9", 22.3, 125.1],
-  ["M9", 22.3, 159.1], ["M9", 22.3, 167.1], ["M9", 22.3, 175.1],
-  ["M9", 22.3, 209.1], ["M9", 22.3, 217.1], ["M9", 22.3, 225.1],
-  ["M9", 22.3, 259.1], ["M9", 22.3, 267.1], ["M9", 22.3, 275.1],
-  ["M9", 22.3, 309.1], ["M9", 22.3, 317.1], ["M9", 22.3, 325.1],
-  ["M9", 22.3, 359.1], ["M9", 22.3, 367.1], ["M9", 22.3, 375.1],
-  ["M9", 22.3, 409.1], ["M9", 22.3, 417.1], ["M9", 22.3, 425.1],
-  ["M9", 122.3, 9.1], ["M9", 122.3, 17.1], ["M9", 122.3, 25.1],
-  ["M9", 122.3, 59.1], ["M9", 122.3, 67.1], ["M9", 122.3, 75.1],
-  ["M9", 122.3, 109.1], ["M9", 122.3, 117.1], ["M9", 122.3, 125.1],
-  ["M9", 122.3, 159.1], ["M9", 122.3, 167.1], ["M9", 122.3, 175.1],
-  ["M9", 122.3, 209.1], ["M9", 122.3, 217.1], ["M9", 122.3, 225.1],
-  ["M9", 122.3, 259.1], ["M9", 122.3, 267.1], ["M9", 122.3, 275.1],
-  ["M9", 122.3, 309.1], ["M9", 122.3, 317.1], ["M9", 122.3, 325.1],
-  ["M9", 122.3, 359.1], ["M9", 122.3, 367.1], ["M9", 122.3, 375.1],
-  ["M9", 122.3, 409.1], ["M9", 122.3, 417.1], ["M9", 122.3, 425.1],
-  ["M9", 222.3, 9.1], ["M9", 222.3, 17.1], ["M9", 222.3, 25.1],
-  ["M9", 222.3, 59.1], ["M9", 222.3, 67.1], ["M9", 222.3, 75.1],
-  ["M9", 222.3, 109.1], ["M9", 222.3, 117.1], ["M9", 222.3, 125.1],
-  ["M9", 222.3, 159.1], ["M9", 222.3, 167.1], ["M9", 222.3, 175.1],
-  ["M9", 222.3, 209.1], ["M9", 222.3, 217.1], ["M9", 222.3, 225.1],
-  ["M9", 222.3, 259.1], ["M9", 222.3, 267.1], ["M9", 222.3, 275.1],
-  ["M9", 222.3, 309.1], ["M9", 222.3, 317.1], ["M9", 222.3, 325.1],
-  ["M9", 222.3, 359.1], ["M9", 222.3, 367.1], ["M9", 222.3, 375.1],
-  ["M9", 222.3, 409.1], ["M9", 222.3, 417.1], ["M9", 222.3, 425.1],
-  ["M9", 322.3, 9.1], ["M9", 322.3, 17.1], ["M9", 322.3, 25.1],
-  ["M9", 322.3, 59.1], ["M9", 322.3, 67.1], ["M9", 322.3, 75.1],
-  ["M9", 322.3, 109.1], ["M9", 322.3, 117.1], ["M9", 322.3, 125.1],
-  ["M9", 322.3, 159.1], ["M9", 322.3, 167.1], ["M9", 322.3, 175.1],
-  ["M9", 322.3, 209.1], ["M9", 322.3, 217.1], ["M9", 322.3, 225.1],
-  ["M9", 322.3, 259.1], ["M9", 322.3, 267.1], ["M9", 322.3, 275.1],
-  ["M9", 322.3, 309.1], ["M9", 322.3, 317.1], ["M9", 322.3, 325.1],
-  ["M9", 322.3, 359.1], ["M9", 322.3, 367.1], ["M9", 322.3, 375.1],
-  ["M9", 322.3, 409.1], ["M9", 322.3, 417.1], ["M9", 322.3, 425.1],
-  ["M9", 422.3, 9.1], ["M9", 422.3, 17.1], ["M9", 422.3, 25.1],
-  ["M9", 422.3, 59.1], ["M9", 422.3, 67.1], ["M9", 422.3, 75.1],
-  ["M9", 422.3, 109.1], ["M9", 422.3, 117.1], ["M9", 422.3, 125.1],
-  ["M9", 422.3, 159.1], ["M9", 422.3, 167.1], ["M9", 422.3, 175.1],
-  ["M9", 422.3, 209.1], ["M9", 422.3, 217.1], ["M9", 422.3, 225.1],
-  ["M9", 422.3, 259.1], ["M9", 422.3, 267.1], ["M9", 422.3, 275.1],
-  ["M9", 422.3, 309.1], ["M9", 422.3, 317.1], ["M9", 422.3, 325.1],
-  ["M9", 422.3, 359.1], ["M9", 422.3, 367.1], ["M9", 422.3, 375.1],
-  ["M9", 422.3, 409.1], ["M9", 422.3, 417.1], ["M9", 422.3, 425.1],
-  ["M9", 522.3, 9.1], ["M9", 522.3, 17.1], ["M9", 522.3, 25.1],
-  ["M9", 522.3, 59.1], ["M9", 522.3, 67.1], ["M9", 522.3, 75.1],
-  ["M9", 522.3, 109.1], ["M9", 522.3, 117.1], ["M9", 522.3, 125.1],
-  ["M9", 522.3, 159.1], ["M9", 522.3, 167.1], ["M9", 522.3, 175.1],
-  ["M9", 522.3, 209.1], ["M9", 522.3, 217.1], ["M9", 522.3, 225.1],
-  ["M9", 522.3, 259.1], ["M9", 522.3, 267.1], ["M9", 522.3, 275.1],
-  ["M9", 522.3, 309.1], ["M9", 522.3, 317.1], ["M9", 522.3, 325.1],
-  ["M9", 522.3, 359.1], ["M9", 522.3, 367.1], ["M9", 522.3, 375.1],
-  ["M9", 522.3, 409.1], ["M9", 522.3, 417.1], ["M9", 522.3, 425.1],
-  ["M9", 622.3, 9.1], ["M9", 622.3, 17.1], ["M9", 622.3, 25.1],
-  ["M9", 622.3, 59.1], ["M9", 622.3, 67.1], ["M9", 622.3, 75.1],
-  ["M9", 622.3, 109.1], ["M9", 622.3, 117.1], ["M9", 622.3, 125.1],
-  ["M9", 622.3, 159.1], ["M9", 622.3, 167.1], ["M9", 622.3, 175.1],
-  ["M9", 622.3, 209.1], ["M9", 622.3, 217.1], ["M9", 622.3, 225.1],
-  ["M9", 622.3, 259.1], ["M9", 622.3, 267.1], ["M9", 622.3, 275.1],
-  ["M9", 622.3, 309.1], ["M9", 622.3, 317.1], ["M9", 622.3, 325.1],
-  ["M9", 622.3, 359.1], ["M9", 622.3, 367.1], ["M9", 622.3, 375.1],
-  ["M9", 622.3, 409.1], ["M9", 622.3, 417.1], ["M9", 622.3, 425.1],
+  ["M9", 71.5, 8.6], ["M9", 71.5, 16.6], ["M9", 71.5, 24.6],
+  ["M9", 71.5, 58.6], ["M9", 71.5, 66.6], ["M9", 71.5, 74.6],
+  ["M9", 71.5, 108.6], ["M9", 71.5, 116.6], ["M9", 71.5, 124.6],
+  ["M9", 71.5, 158.6], ["M9", 71.5, 166.6], ["M9", 71.5, 174.6],
+  ["M9", 71.5, 208.6], ["M9", 71.5, 216.6], ["M9", 71.5, 224.6],
+  ["M9", 71.5, 258.6], ["M9", 71.5, 266.6], ["M9", 71.5, 274.6],
+  ["M9", 71.5, 308.6], ["M9", 71.5, 316.6], ["M9", 71.5, 324.6],
+  ["M9", 71.5, 358.6], ["M9", 71.5, 366.6], ["M9", 71.5, 374.6],
+  ["M9", 71.5, 408.6], ["M9", 71.5, 416.6], ["M9", 71.5, 424.6],
+  ["M9", 171.5, 8.6], ["M9", 171.5, 16.6], ["M9", 171.5, 24.6],
+  ["M9", 171.5, 58.6], ["M9", 171.5, 66.6], ["M9", 171.5, 74.6],
+  ["M9", 171.5, 108.6], ["M9", 171.5, 116.6], ["M9", 171.5, 124.6],
+  ["M9", 171.5, 158.6], ["M9", 171.5, 166.6], ["M9", 171.5, 174.6],
+  ["M9", 171.5, 208.6], ["M9", 171.5, 216.6], ["M9", 171.5, 224.6],
+  ["M9", 171.5, 258.6], ["M9", 171.5, 266.6], ["M9", 171.5, 274.6],
+  ["M9", 171.5, 308.6], ["M9", 171.5, 316.6], ["M9", 171.5, 324.6],
+  ["M9", 171.5, 358.6], ["M9", 171.5, 366.6], ["M9", 171.5, 374.6],
+  ["M9", 171.5, 408.6], ["M9", 171.5, 416.6], ["M9", 171.5, 424.6],
+  ["M9", 271.5, 8.6], ["M9", 271.5, 16.6], ["M9", 271.5, 24.6],
+  ["M9", 271.5, 58.6], ["M9", 271.5, 66.6], ["M9", 271.5, 74.6],
+  ["M9", 271.5, 108.6], ["M9", 271.5, 116.6], ["M9", 271.5, 124.6],
+  ["M9", 271.5, 158.6], ["M9", 271.5, 166.6], ["M9", 271.5, 174.6],
+  ["M9", 271.5, 208.6], ["M9", 271.5, 216.6], ["M9", 271.5, 224.6],
+  ["M9", 271.5, 258.6], ["M9", 271.5, 266.6], ["M9", 271.5, 274.6],
+  ["M9", 271.5, 308.6], ["M9", 271.5, 316.6], ["M9", 271.5, 324.6],
+  ["M9", 271.5, 358.6], ["M9", 271.5, 366.6], ["M9", 271.5, 374.6],
+  ["M9", 271.5, 408.6], ["M9", 271.5, 416.6], ["M9", 271.5, 424.6],
+  ["M9", 371.5, 8.6], ["M9", 371.5, 16.6], ["M9", 371.5, 24.6],
+  ["M9", 371.5, 58.6], ["M9", 371.5, 66.6], ["M9", 371.5, 74.6],
+  ["M9", 371.5, 108.6], ["M9", 371.5, 116.6], ["M9", 371.5, 124.6],
+  ["M9", 371.5, 158.6], ["M9", 371.5, 166.6], ["M9", 371.5, 174.6],
+  ["M9", 371.5, 208.6], ["M9", 371.5, 216.6], ["M9", 371.5, 224.6],
+  ["M9", 371.5, 258.6], ["M9", 371.5, 266.6], ["M9", 371.5, 274.6],
+  ["M9", 371.5, 308.6], ["M9", 371.5, 316.6], ["M9", 371.5, 324.6],
+  ["M9", 371.5, 358.6], ["M9", 371.5, 366.6], ["M9", 371.5, 374.6],
+  ["M9", 371.5, 408.6], ["M9", 371.5, 416.6], ["M9", 371.5, 424.6],
+  ["M9", 471.5, 8.6], ["M9", 471.5, 16.6], ["M9", 471.5, 24.6],
+  ["M9", 471.5, 58.6], ["M9", 471.5, 66.6], ["M9", 471.5, 74.6],
+  ["M9", 471.5, 108.6], ["M9", 471.5, 116.6], ["M9", 471.5, 124.6],
+  ["M9", 471.5, 158.6], ["M9", 471.5, 166.6], ["M9", 471.5, 174.6],
+  ["M9", 471.5, 208.6], ["M9", 471.5, 216.6], ["M9", 471.5, 224.6],
+  ["M9", 471.5, 258.6], ["M9", 471.5, 266.6], ["M9", 471.5, 274.6],
+  ["M9", 471.5, 308.6], ["M9", 471.5, 316.6], ["M9", 471.5, 324.6],
+  ["M9", 471.5, 358.6], ["M9", 471.5, 366.6], ["M9", 471.5, 374.6],
+  ["M9", 471.5, 408.6], ["M9", 471.5, 416.6], ["M9", 471.5, 424.6],
+  ["M9", 571.5, 8.6], ["M9", 571.5, 16.6], ["M9", 571.5, 24.6],
+  ["M9", 571.5, 58.6], ["M9", 571.5, 66.6], ["M9", 571.5, 74.6],
+  ["M9", 571.5, 108.6], ["M9", 571.5, 116.6], ["M9", 571.5, 124.6],
+  ["M9", 571.5, 158.6], ["M9", 571.5, 166.6], ["M9", 571.5, 174.6],
+  ["M9", 571.5, 208.6], ["M9", 571.5, 216.6], ["M9", 571.5, 224.6],
+  ["M9", 571.5, 258.6], ["M9", 571.5, 266.6], ["M9", 571.5, 274.6],
+  ["M9", 571.5, 308.6], ["M9", 571.5, 316.6], ["M9", 571.5, 324.6],
+  ["M9", 571.5, 358.6], ["M9", 571.5, 366.6], ["M9", 571.5, 374.6],
+  ["M9", 571.5, 408.6], ["M9", 571.5, 416.6], ["M9", 571.5, 424.6],
+  ["M9", 671.5, 8.6], ["M9", 671.5, 16.6], ["M9", 671.5, 24.6],
+  ["M9", 671.5, 58.6], ["M9", 671.5, 66.6], ["M9", 671.5, 74.6],
+  ["M9", 671.5, 108.6], ["M9", 671.5, 116.6], ["M9", 671.5, 124.6],
+  ["M9", 671.5, 158.6], ["M9", 671.5, 166.6], ["M9", 671.5, 174.6],
+  ["M9", 671.5, 208.6], ["M9", 671.5, 216.6], ["M9", 671.5, 224.6],
+  ["M9", 671.5, 258.6], ["M9", 671.5, 266.6], ["M9", 671.5, 274.6],
+  ["M9", 671.5, 308.6], ["M9", 671.5, 316.6], ["M9", 671.5, 324.6],
+  ["M9", 671.5, 358.6], ["M9", 671.5, 366.6], ["M9", 671.5, 374.6],
+  ["M9", 671.5, 408.6], ["M9", 671.5, 416.6], ["M9", 671.5, 424.6],
 ]
 sources.VSS = [
-  ["M9", 72.3, 9.1], ["M9", 72.3, 17.1], ["M9", 72.3, 25.1],
-  ["M9", 72.3, 59.1], ["M9", 72.3, 67.1], ["M9", 72.3, 75.1],
-  ["M9", 72.3, 109.1], ["M9", 72.3, 117.1], ["M9", 72.3, 125.1],
-  ["M9", 72.3, 159.1], ["M9", 72.3, 167.1], ["M9", 72.3, 175.1],
-  ["M9", 72.3, 209.1], ["M9", 72.3, 217.1], ["M9", 72.3, 225.1],
-  ["M9", 72.3, 259.1], ["M9", 72.3, 267.1], ["M9", 72.3, 275.1],
-  ["M9", 72.3, 309.1], ["M9", 72.3, 317.1], ["M9", 72.3, 325.1],
-  ["M9", 72.3, 359.1], ["M9", 72.3, 367.1], ["M9", 72.3, 375.1],
-  ["M9", 72.3, 409.1], ["M9", 72.3, 417.1], ["M9", 72.3, 425.1],
-  ["M9", 172.3, 9.1], ["M9", 172.3, 17.1], ["M9", 172.3, 25.1],
-  ["M9", 172.3, 59.1], ["M9", 172.3, 67.1], ["M9", 172.3, 75.1],
-  ["M9", 172.3, 109.1], ["M9", 172.3, 117.1], ["M9", 172.3, 125.1],
-  ["M9", 172.3, 159.1], ["M9", 172.3, 167.1], ["M9", 172.3, 175.1],
-  ["M9", 172.3, 209.1], ["M9", 172.3, 217.1], ["M9", 172.3, 225.1],
-  ["M9", 172.3, 259.1], ["M9", 172.3, 267.1], ["M9", 172.3, 275.1],
-  ["M9", 172.3, 309.1], ["M9", 172.3, 317.1], ["M9", 172.3, 325.1],
-  ["M9", 172.3, 359.1], ["M9", 172.3, 367.1], ["M9", 172.3, 375.1],
-  ["M9", 172.3, 409.1], ["M9", 172.3, 417.1], ["M9", 172.3, 425.1],
-  ["M9", 272.3, 9.1], ["M9", 272.3, 17.1], ["M9", 272.3, 25.1],
-  ["M9", 272.3, 59.1], ["M9", 272.3, 67.1], ["M9", 272.3, 75.1],
-  ["M9", 272.3, 109.1], ["M9", 272.3, 117.1], ["M9", 272.3, 125.1],
-  ["M9", 272.3, 159.1], ["M9", 272.3, 167.1], ["M9", 272.3, 175.1],
-  ["M9", 272.3, 209.1], ["M9", 272.3, 217.1], ["M9", 272.3, 225.1],
-  ["M9", 272.3, 259.1], ["M9", 272.3, 267.1], ["M9", 272.3, 275.1],
-  ["M9", 272.3, 309.1], ["M9", 272.3, 317.1], ["M9", 272.3, 325.1],
-  ["M9", 272.3, 359.1], ["M9", 272.3, 367.1], ["M9", 272.3, 375.1],
-  ["M9", 272.3, 409.1], ["M9", 272.3, 417.1], ["M9", 272.3, 425.1],
-  ["M9", 372.3, 9.1], ["M9", 372.3, 17.1], ["M9", 372.3, 25.1],
-  ["M9", 372.3, 59.1], ["M9", 372.3, 67.1], ["M9", 372.3, 75.1],
-  ["M9", 372.3, 109.1], ["M9", 372.3, 117.1], ["M9", 372.3, 125.1],
-  ["M9", 372.3, 159.1], ["M9", 372.3, 167.1], ["M9", 372.3, 175.1],
-  ["M9", 372.3, 209.1], ["M9", 372.3, 217.1], ["M9", 372.3, 225.1],
-  ["M9", 372.3, 259.1], ["M9", 372.3, 267.1], ["M9", 372.3, 275.1],
-  ["M9", 372.3, 309.1], ["M9", 372.3, 317.1], ["M9", 372.3, 325.1],
-  ["M9", 372.3, 359.1], ["M9", 372.3, 367.1], ["M9", 372.3, 375.1],
-  ["M9", 372.3, 409.1], ["M9", 372.3, 417.1], ["M9", 372.3, 425.1],
-  ["M9", 472.3, 9.1], ["M9", 472.3, 17.1], ["M9", 472.3, 25.1],
-  ["M9", 472.3, 59.1], ["M9", 472.3, 67.1], ["M9", 472.3, 75.1],
-  ["M9", 472.3, 109.1], ["M9", 472.3, 117.1], ["M9", 472.3, 125.1],
-  ["M9", 472.3, 159.1], ["M9", 472.3, 167.1], ["M9", 472.3, 175.1],
-  ["M9", 472.3, 209.1], ["M9", 472.3, 217.1], ["M9", 472.3, 225.1],
-  ["M9", 472.3, 259.1], ["M9", 472.3, 267.1], ["M9", 472.3, 275.1],
-  ["M9", 472.3, 309.1], ["M9", 472.3, 317.1], ["M9", 472.3, 325.1],
-  ["M9", 472.3, 359.1], ["M9", 472.3, 367.1], ["M9", 472.3, 375.1],
-  ["M9", 472.3, 409.1], ["M9", 472.3, 417.1], ["M9", 472.3, 425.1],
-  ["M9", 572.3, 9.1], ["M9", 572.3, 17.1], ["M9", 572.3, 25.1],
-  ["M9", 572.3, 59.1], ["M9", 572.3, 67.1], ["M9", 572.3, 75.1],
-  ["M9", 572.3, 109.1], ["M9", 572.3, 117.1], ["M9", 572.3, 125.1],
-  ["M9", 572.3, 159.1], ["M9", 572.3, 167.1], ["M9", 572.3, 175.1],
-  ["M9", 572.3, 209.1], ["M9", 572.3, 217.1], ["M9", 572.3, 225.1],
-  ["M9", 572.3, 259.1], ["M9", 572.3, 267.1], ["M9", 572.3, 275.1],
-  ["M9", 572.3, 309.1], ["M9", 572.3, 317.1], ["M9", 572.3, 325.1],
-  ["M9", 572.3, 359.1], ["M9", 572.3, 367.1], ["M9", 572.3, 375.1],
-  ["M9", 572.3, 409.1], ["M9", 572.3, 417.1], ["M9", 572.3, 425.1],
-  ["M9", 672.3, 9.1], ["M9", 672.3, 17.1], ["M9", 672.3, 25.1],
-  ["M9", 672.3, 59.1], ["M9", 672.3, 67.1], ["M9", 672.3, 75.1],
-  ["M9", 672.3, 109.1], ["M9", 672.3, 117.1], ["M9", 672.3, 125.1],
-  ["M9", 672.3, 159.1], ["M9", 672.3, 167.1], ["M9", 672.3, 175.1],
-  ["M9", 672.3, 209.1], ["M9", 672.3, 217.1], ["M9", 672.3, 225.1],
-  ["M9", 672.3, 259.1], ["M9", 672.3, 267.1], ["M9", 672.3, 275.1],
-  ["M9", 672.3, 309.1], ["M9", 672.3, 317.1], ["M9", 672.3, 325.1],
-  ["M9", 672.3, 359.1], ["M9", 672.3, 367.1], ["M9", 672.3, 375.1],
-  ["M9", 672.3, 409.1], ["M9", 672.3, 417.1], ["M9", 672.3, 425.1],
+  ["M9", 21.5, 8.6], ["M9", 21.5, 16.6], ["M9", 21.5, 24.6],
+  ["M9", 21.5, 58.6], ["M9", 21.5, 66.6], ["M9", 21.5, 74.6],
+  ["M9", 21.5, 108.6], ["M9", 21.5, 116.6], ["M9", 21.5, 124.6],
+  ["M9", 21.5, 158.6], ["M9", 21.5, 166.6], ["M9", 21.5, 174.6],
+  ["M9", 21.5, 208.6], ["M9", 21.5, 216.6], ["M9", 21.5, 224.6],
+  ["M9", 21.5, 258.6], ["M9", 21.5, 266.6], ["M9", 21.5, 274.6],
+  ["M9", 21.5, 308.6], ["M9", 21.5, 316.6], ["M9", 21.5, 324.6],
+  ["M9", 21.5, 358.6], ["M9", 21.5, 366.6], ["M9", 21.5, 374.6],
+  ["M9", 21.5, 408.6], ["M9", 21.5, 416.6], ["M9", 21.5, 424.6],
+  ["M9", 121.5, 8.6], ["M9", 121.5, 16.6], ["M9", 121.5, 24.6],
+  ["M9", 121.5, 58.6], ["M9", 121.5, 66.6], ["M9", 121.5, 74.6],
+  ["M9", 121.5, 108.6], ["M9", 121.5, 116.6], ["M9", 121.5, 124.6],
+  ["M9", 121.5, 158.6], ["M9", 121.5, 166.6], ["M9", 121.5, 174.6],
+  ["M9", 121.5, 208.6], ["M9", 121.5, 216.6], ["M9", 121.5, 224.6],
+  ["M9", 121.5, 258.6], ["M9", 121.5, 266.6], ["M9", 121.5, 274.6],
+  ["M9", 121.5, 308.6], ["M9", 121.5, 316.6], ["M9", 121.5, 324.6],
+  ["M9", 121.5, 358.6], ["M9", 121.5, 366.6], ["M9", 121.5, 374.6],
+  ["M9", 121.5, 408.6], ["M9", 121.5, 416.6], ["M9", 121.5, 424.6],
+  ["M9", 221.5, 8.6], ["M9", 221.5, 16.6], ["M9", 221.5, 24.6],
+  ["M9", 221.5, 58.6], ["M9", 221.5, 66.6], ["M9", 221.5, 74.6],
+  ["M9", 221.5, 108.6], ["M9", 221.5, 116.6], ["M9", 221.5, 124.6],
+  ["M9", 221.5, 158.6], ["M9", 221.5, 166.6], ["M9", 221.5, 174.6],
+  ["M9", 221.5, 208.6], ["M9", 221.5, 216.6], ["M9", 221.5, 224.6],
+  ["M9", 221.5, 258.6], ["M9", 221.5, 266.6], ["M9", 221.5, 274.6],
+  ["M9", 221.5, 308.6], ["M9", 221.5, 316.6], ["M9", 221.5, 324.6],
+  ["M9", 221.5, 358.6], ["M9", 221.5, 366.6], ["M9", 221.5, 374.6],
+  ["M9", 221.5, 408.6], ["M9", 221.5, 416.6], ["M9", 221.5, 424.6],
+  ["M9", 321.5, 8.6], ["M9", 321.5, 16.6], ["M9", 321.5, 24.6],
+  ["M9", 321.5, 58.6], ["M9", 321.5, 66.6], ["M9", 321.5, 74.6],
+  ["M9", 321.5, 108.6], ["M9", 321.5, 116.6], ["M9", 321.5, 124.6],
+  ["M9", 321.5, 158.6], ["M9", 321.5, 166.6], ["M9", 321.5, 174.6],
+  ["M9", 321.5, 208.6], ["M9", 321.5, 216.6], ["M9", 321.5, 224.6],
+  ["M9", 321.5, 258.6], ["M9", 321.5, 266.6], ["M9", 321.5, 274.6],
+  ["M9", 321.5, 308.6], ["M9", 321.5, 316.6], ["M9", 321.5, 324.6],
+  ["M9", 321.5, 358.6], ["M9", 321.5, 366.6], ["M9", 321.5, 374.6],
+  ["M9", 321.5, 408.6], ["M9", 321.5, 416.6], ["M9", 321.5, 424.6],
+  ["M9", 421.5, 8.6], ["M9", 421.5, 16.6], ["M9", 421.5, 24.6],
+  ["M9", 421.5, 58.6], ["M9", 421.5, 66.6], ["M9", 421.5, 74.6],
+  ["M9", 421.5, 108.6], ["M9", 421.5, 116.6], ["M9", 421.5, 124.6],
+  ["M9", 421.5, 158.6], ["M9", 421.5, 166.6], ["M9", 421.5, 174.6],
+  ["M9", 421.5, 208.6], ["M9", 421.5, 216.6], ["M9", 421.5, 224.6],
+  ["M9", 421.5, 258.6], ["M9", 421.5, 266.6], ["M9", 421.5, 274.6],
+  ["M9", 421.5, 308.6], ["M9", 421.5, 316.6], ["M9", 421.5, 324.6],
+  ["M9", 421.5, 358.6], ["M9", 421.5, 366.6], ["M9", 421.5, 374.6],
+  ["M9", 421.5, 408.6], ["M9", 421.5, 416.6], ["M9", 421.5, 424.6],
+  ["M9", 521.5, 8.6], ["M9", 521.5, 16.6], ["M9", 521.5, 24.6],
+  ["M9", 521.5, 58.6], ["M9", 521.5, 66.6], ["M9", 521.5, 74.6],
+  ["M9", 521.5, 108.6], ["M9", 521.5, 116.6], ["M9", 521.5, 124.6],
+  ["M9", 521.5, 158.6], ["M9", 521.5, 166.6], ["M9", 521.5, 174.6],
+  ["M9", 521.5, 208.6], ["M9", 521.5, 216.6], ["M9", 521.5, 224.6],
+  ["M9", 521.5, 258.6], ["M9", 521.5, 266.6], ["M9", 521.5, 274.6],
+  ["M9", 521.5, 308.6], ["M9", 521.5, 316.6], ["M9", 521.5, 324.6],
+  ["M9", 521.5, 358.6], ["M9", 521.5, 366.6], ["M9", 521.5, 374.6],
+  ["M9", 521.5, 408.6], ["M9", 521.5, 416.6], ["M9", 521.5, 424.6],
+  ["M9", 621.5, 8.6], ["M9", 621.5, 16.6], ["M9", 621.5, 24.6],
+  ["M9", 621.5, 58.6], ["M9", 621.5, 66.6], ["M9", 621.5, 74.6],
+  ["M9", 621.5, 108.6], ["M9", 621.5, 116.6], ["M9", 621.5, 124.6],
+  ["M9", 621.5, 158.6], ["M9", 621.5, 166.6], ["M9", 621.5, 174.6],
+  ["M9", 621.5, 208.6], ["M9", 621.5, 216.6], ["M9", 621.5, 224.6],
+  ["M9", 621.5, 258.6], ["M9", 621.5, 266.6], ["M9", 621.5, 274.6],
+  ["M9", 621.5, 308.6], ["M9", 621.5, 316.6], ["M9", 621.5, 324.6],
+  ["M9", 621.5, 358.6], ["M9", 621.5, 366.6], ["M9", 621.5, 374.6],
+  ["M9", 621.5, 408.6], ["M9", 621.5, 416.6], ["M9", 621.5, 424.6],
 ]

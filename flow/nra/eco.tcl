@@ -10,6 +10,9 @@ foreach lib $::env(FLOW_FAST_LIBS) {
 }
 read_db $::env(FLOW_ODB)
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_PORT_SDC)] && $::env(FLOW_PORT_SDC) ne ""} {
+  read_sdc $::env(FLOW_PORT_SDC)
+}
 source $::env(FLOW_RC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(FLOW_SPEF_SLOW)
@@ -47,6 +50,36 @@ foreach inst [$block getInsts] {
 # the wires that the repair itself adds, then hold at the fast corner.
 remove_fillers
 global_route -start_incremental
+
+# With sign-off's port budgets, which follow the clock tree, take out the hold
+# buffers strung after the stream inputs. The flow's constraints gave those
+# inputs no share of the tree's latency, so hold repair padded them by up to
+# nine buffers, 370 ps, which sign-off then counts against setup. Hold repair
+# below puts back what the budgets need.
+if {[info exists ::env(FLOW_PORT_SDC)] && [file size $::env(FLOW_PORT_SDC)] > 0} {
+  set strip {}
+  foreach port [get_ports {s_axis_* m_axis_tready}] {
+    set net [get_nets -of_objects $port]
+    while {$net ne ""} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $loads] != 1} break
+      set inst [get_cells -of_objects $loads]
+      set name [get_full_name $inst]
+      if {[string match hold* $name]} {
+        lappend strip $name
+      } elseif {![string match input* $name]} {
+        break
+      }
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    }
+  }
+  set strip_ports [get_ports {s_axis_* m_axis_tready}]
+  puts "eco: [llength $strip] hold buffers after the stream inputs taken out"
+  if {[llength $strip] > 0} {
+    remove_buffers {*}$strip
+  }
+}
+
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
@@ -55,7 +88,7 @@ repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 # flop reaches the port 22 ps before the hold time that the port budget asks
 # for, which the flow's own constraints, in functional mode, do not show. The
 # port's setup has most of the 20 ns test clock to spare.
-foreach step {1 2} {
+foreach step [expr {[llength [get_cells -quiet tdo_hold_*]] ? {} : {1 2}}] {
   insert_buffer -buffer_cell $::env(FLOW_TDO_DELAY_CELL) -net [get_nets -of_objects [get_ports tdo]] \
     -buffer_name tdo_hold_$step -net_name tdo_hold_net_$step
 }
@@ -80,6 +113,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {[info exists strip_ports]} {
+  foreach port $strip_ports {
+    set net [get_nets -of_objects $port]
+    while {$net ne ""} {
+      set db_net [sta::sta_to_db_net $net]
+      dict set touched [$db_net getName] $db_net
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $loads] != 1} break
+      set inst [get_cells -of_objects $loads]
+      if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} break
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    }
+  }
+}
 puts "eco: $changed cells new, resized or moved; rerouting [dict size $touched] nets"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -94,7 +141,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Check the wires, then time on the router's wires as an estimate
-set open [llength [lsearch -all [lmap net [dict values $touched] { $net getWire }] NULL]]
+set open 0
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco: no wire on [$net getName]"
+    incr open
+  }
+}
 drt::check_drc -output_file $reports/eco_after.rpt -marker_name eco_after
 set category [$block findMarkerCategory eco_after]
 set markers [expr {$category eq "NULL" ? 0 : [llength [$category getAllMarkers]]}]

@@ -201,11 +201,20 @@ top-early: $(TOP_RESULTS)/3_place.odb
 
 # The repair reads the wires that a sign-off run extracted from the routed top
 # (make top-slack), and its result is the fill stage of the flow variant eco.
-TOP_ECO_VARIANT := eco
+# A second round starts from that variant with the wires and the constraints
+# of its whole sign-off run:
+#   make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_SLACK_OUT=build/signoff/nra TOP_ECO_PORTS=1
+# which also times the ports with the budgets of that run's constraints.
+TOP_ECO_FROM ?= base
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_FROM)
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_ECO_VARIANT)
-TOP_SLACK_OUT := build/signoff/$(TOP)_slack
+TOP_SLACK_OUT ?= build/signoff/$(TOP)_slack
+TOP_ECO_SDC ?= $(TOP_ECO_SOURCE)/6_1_fill.sdc
+TOP_ECO_PORTS ?=
+TOP_ECO_PORT_SDC := $(TOP_ECO_RESULTS)/ports.sdc
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -219,10 +228,13 @@ top-slack:
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_HOOKS)/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb $(TOP_HOOKS)/eco.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	cp $(TOP_RESULTS)/6_final.sdc $(@:.odb=.sdc)
-	FLOW_ODB=$(TOP_RESULTS)/6_final.odb FLOW_SDC=$(TOP_RESULTS)/6_final.sdc FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_ECO_REPORTS) \
+	cp $(TOP_ECO_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
+	$(if $(TOP_ECO_PORTS),grep -E '^set_(input|output)_delay|^set_driving_cell|^set_load' \
+	  $(TOP_SLACK_OUT)/timing/func/SS/effective.sdc > $(TOP_ECO_PORT_SDC),: > $(TOP_ECO_PORT_SDC))
+	FLOW_ODB=$(TOP_ECO_SOURCE)/6_final.odb FLOW_SDC=$(TOP_ECO_SDC) FLOW_PORT_SDC=$(TOP_ECO_PORT_SDC) \
+	FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_ECO_REPORTS) \
 	FLOW_SLOW_LIBS="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
 	FLOW_FAST_LIBS="$(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)" \
 	FLOW_SPEF_SLOW=$(TOP_SLACK_OUT)/parasitics/SS.spef FLOW_SPEF_FAST=$(TOP_SLACK_OUT)/parasitics/FF.spef \
