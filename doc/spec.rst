@@ -59,12 +59,15 @@ Top
        (one 128x64 macro, 16 descriptors of eight words).
    * - Tile dispatcher
      - Sends level and value beats to the lanes over one registered 1,024-bit
-       broadcast bus with a valid for each lane. It holds two level credits and
-       two value credits for every lane and sends a beat only with a credit in
-       hand. On START it reads the descriptor and sends it to the lane.
+       broadcast bus with a valid for each lane. A bus stage under each lane
+       registers the beat again, for that lane only, one cycle later. It holds
+       two level credits and two value credits for every lane and sends a beat
+       only with a credit in hand. On START it reads the descriptor and sends
+       it to the lane.
    * - Egress packer
      - Gathers the four 256-bit words of each finished lane line into a
-       1,024-bit line and sends one line a cycle with its address. Its egress
+       1,024-bit line and sends one line a cycle with its address. A line stage
+       under each lane registers the lane's words before its gather. Its egress
        queue (four 256x128 macros, a line striped as two 128-bit entries in each
        bank) holds lines while the link is stalled or busy. The queue
        holds 32 lines, which keeps each line's address, stream, tag and kept
@@ -456,8 +459,10 @@ Liberty tables at a 40 ps clock slew and a light load.
 The egress outputs get the larger budget because the bridge is farther away. On
 the top's side of a lane port the 489 ps hold the top's flop and the wire across
 the band, about 364 ps of wire and repeaters after clock-to-output. The longest
-such wire is the broadcast bus from the dispatcher to lane 3, and flat timing
-across the hierarchy measures it. Long paths are cut in RTL before layout, so
+such wire was the broadcast bus from the dispatcher to lane 3. The bus and
+line stages under the lanes now end those wires a cycle early, so each lane
+port sees only the short wire from its own stage, and flat timing across the
+hierarchy measures the rest. Long paths are cut in RTL before layout, so
 that placed slack at SS with scan, clock gates, OCV and uncertainty lies within
 5% of the period (44 ps).
 
