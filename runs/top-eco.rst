@@ -44,5 +44,40 @@ with the slack run's parasitics:
   checks the route.
 
 The incremental route closed in eight iterations with no violations; the
-router check after fill found none. The whole sign-off run on the ECO's
-layout follows in ``top-signoff-first.rst``.
+router check after fill found none.
+
+First whole run on the ECO's layout
+-----------------------------------
+
+A whole sign-off run on this layout passed lock, size, design, bench, equiv,
+coverage, placement, rtl, grid, gatesim, macros, parasitics, corners and power,
+and failed:
+
+* structure, on ``s_axis_tlast``, which the interface leaves unread (now
+  listed under ``[[allow]]`` with its reason);
+* crossings, since the top collars' fail bits now reach the TAP from their
+  stage registers (the qualified crossing now names them);
+* slack, setup at SS by 7.1 ps on 110 stream-input ends (-0.588 ns in all);
+* electrical, four slews at SS, the worst 0.52 ns at the second ``tdo`` delay
+  cell, which drives the port;
+* ir, which could not start: its sources lay on the edges of the M9 straps,
+  and VDD's on VSS's columns (the sources now stand on the straps' centres).
+
+The run was then killed by the kernel for memory (28 GB in the sign-off
+process, with the lane's run and other checks beside it) before routing, drc,
+lvs, the timing audits and mutants; it has no verdict.
+
+Second round
+------------
+
+Each miss into the ingress lay behind up to nine hold buffers (370 ps) that
+hold repair had added under the flow's port constraints, which give the
+stream inputs no share of the clock tree's latency, while sign-off's budgets
+follow the tree. The second round (``make top-eco TOP_ECO_FROM=eco
+TOP_ECO_VARIANT=eco2 TOP_SLACK_OUT=build/signoff/nra TOP_ECO_PORTS=1``)
+reads that run's parasitics and its port budgets, takes out the 9,057 hold
+buffers after the stream inputs, and lets hold repair put back 7,545. The
+reroute of 9,880 nets closed with no violations. A slack run on it gave setup
+-4.3 ps at SS on one end (``s_axis_tready``'s register) and hold -25.2 ps on
+``tdo`` in shift mode: the round's slew repair resized the ``tdo`` delay cells.
+The whole sign-off run on this layout is ``top-signoff-first.rst``.
