@@ -86,3 +86,53 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``checks-first.rst``
+   * - top, commit c41cfff, first detailed route
+     - nra
+     - detailed route (stopped)
+     - -225.6 (global route)
+     - -3.6
+     - +11.5
+     - 0 over the tracks
+     - 374,077 (router)
+     - 301,592 die
+     - ``top-route-first.rst``
+   * - top, second route (flow of 589ce57)
+     - nra
+     - GDS
+     - -8.9 (SS, extracted)
+     - -0.039
+     - -21.9 (``tdo``, shift)
+     - 38,288 edges over the held-back capacity, 0 over the tracks
+     - 0 (router)
+     - 301,592 die
+     - ``top-route-second.rst``, ``top-eco.rst``
+   * - top after its second timing ECO, whole sign-off
+     - nra
+     - GDS, sign-off
+     - -4.3 (SS, extracted)
+     - -0.004
+     - -55.9 (``tdo``, shift, FF); +15.8 in func
+     - 0
+     - router and deck checks not finished at the time of writing
+     - 301,592 die
+     - ``top-signoff-first.rst``
+   * - lane, this session's build, whole sign-off
+     - nra_lane
+     - GDS, sign-off
+     - +29.1 (SS, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 32,170 die
+     - ``lane-signoff-second.rst``
+   * - own checks on the routed layouts
+     - both
+     - checks
+     - -13.1 (flat, SS)
+     - -1.54
+     - +4.4 (flat, FF)
+     -
+     -
+     -
+     - ``checks-second.rst``

@@ -30,7 +30,11 @@ power virus was an intermediate version of the bench. The second run, with
    * - mutants, coverage
      - 93.3% caught; 100% of lines and branches
 
-Verdict and timing audits: LANEVERDICT
+All checks that had finished when this was written passed (lock, placement,
+design, size, grid, structure, lvs, equiv, bench, crossings, parasitics,
+electrical, slack, corners, rtl, routing, coverage, macros, power, gatesim,
+ir, drc, mutants); the timing audits of capture mode at SS were still
+running, and the run had no verdict yet.
 
 IR maps at virus power, before any fix, drawn by ``scripts/ir_map.py`` from the
 run's voltage files, red at the 0.9% limit (``nra_lane_ir_vdd.png``,
