@@ -4,9 +4,9 @@ design = "design.json"
 # time-out stopped the third
 patience = 6
 
-# The routed top before (base) or after (eco) its timing ECO
+# The routed top before (base) or after its first (eco) or second (eco2) timing ECO
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/nra/synth/nra.v"
