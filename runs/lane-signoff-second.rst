@@ -30,11 +30,10 @@ power virus was an intermediate version of the bench. The second run, with
    * - mutants, coverage
      - 93.3% caught; 100% of lines and branches
 
-All checks that had finished when this was written passed (lock, placement,
-design, size, grid, structure, lvs, equiv, bench, crossings, parasitics,
-electrical, slack, corners, rtl, routing, coverage, macros, power, gatesim,
-ir, drc, mutants); the timing audits of capture mode at SS were still
-running, and the run had no verdict yet.
+Verdict: ``SIGNOFF PASS nra_lane: 27 passed; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults, record``. The timing audits (clocks, sdc,
+constrained, exceptions) took 9,130 s of the run's 9,136; the figures went to
+``runs/signoff.csv``. Power at the virus was 71.6 mW.
 
 IR maps at virus power, before any fix, drawn by ``scripts/ir_map.py`` from the
 run's voltage files, red at the 0.9% limit (``nra_lane_ir_vdd.png``,

@@ -24,22 +24,22 @@ layout and the final bench.
      - 2 pins: ``test_mode`` into lane 3 (0.330 ns) and the line stage 3
        clock gate's test enable (0.332 ns)
    * - IR drop at virus power
-     - VDD 2.83% (19.8 mV) before any fix, limit 1.5%; VSS not finished at
-       the time of writing
+     - VDD 2.83% (19.8 mV, at the descriptor table's SRAM), VSS 4.16% (29.1 mV,
+       at egress bank 3), before any fix; limit 1.5%
 
 Results by check:
 
 Passed: lock, size, structure, design, bench, equiv, coverage, rtl,
 placement, crossings, grid, gatesim, power, parasitics, corners, macros, lvs.
-Failed: slack and electrical, as above. Not finished when this was written:
-ir (VSS), routing, drc, the timing audits (clocks, sdc, constrained,
-exceptions), mutants and levels.
+Failed: slack and electrical, as above, and ir. Not finished when this was
+written, and so without a verdict: routing, drc, the timing audits (clocks,
+sdc, constrained, exceptions), mutants and levels.
 
-The IR map at virus power before any fix (``nra_ir_vdd.png``, red at the 1.5%
-limit) shows the drop at the west edge by the ingress's port buffers and
-registers, at the egress queue banks in the southeast, at the descriptor
-table in the southwest, and in the band under lane 1, where the dispatcher's
-bus registers and the bus stages stand. The first column of VDD bumps stands 71.5 um
+The IR maps at virus power before any fix (``nra_ir_vdd.png``,
+``nra_ir_vss.png``, red at the 1.5% limit) show the worst drop at the SRAMs,
+each counted at its full figure every cycle through pins on M4, then at the
+west edge by the ingress's port buffers and registers, and in the band under
+lane 1, where the dispatcher's bus registers and the bus stages stand. The first column of VDD bumps stands 71.5 um
 from the west edge, so the ingress is fed from one side.
 
 The ``tdo`` miss comes from the second ECO round: its slew repair resized the
