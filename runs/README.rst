@@ -118,7 +118,7 @@ Each run that decided something has a record beside this table.
      - ``top-signoff-first.rst``
    * - lane, this session's build, whole sign-off
      - nra_lane
-     - GDS, sign-off
+     - GDS, sign-off PASS
      - +29.1 (SS, extracted)
      - 0
      - +7.5 (FF)
