@@ -116,7 +116,7 @@ Each run that decided something has a record beside this table.
      - router and deck checks not finished at the time of writing
      - 301,592 die
      - ``top-signoff-first.rst``
-   * - lane, this session's build, whole sign-off
+   * - lane, rebuilt with the flow of bf1a7f4, whole sign-off
      - nra_lane
      - GDS, sign-off PASS
      - +29.1 (SS, extracted)

@@ -1,7 +1,7 @@
 Lane: whole sign-off, second run
 ================================
 
-The lane was rebuilt from synthesis to GDS in this session (``make lane-route``,
+The lane was rebuilt from synthesis to GDS with the flow of commit bf1a7f4 (``make lane-route``,
 then ``make lane-eco``, whose router check found no violation to clear, so the
 ECO stage passed the layout on unchanged), and ``signoff run
 signoff/nra_lane.toml`` ran on it twice. The first run, with the default
