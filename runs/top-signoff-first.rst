@@ -27,6 +27,11 @@ layout and the final bench.
      - VDD 2.83% (19.8 mV, at the descriptor table's SRAM), VSS 4.16% (29.1 mV,
        at egress bank 3), before any fix; limit 1.5%
 
+The power check passed; the run's power figure is written only at its end.
+Its ``power/instances.tsv`` sums to 85.3 mW over the top's own cells and
+SRAMs (Liberty power, before the SRAMs' planned figures are added); each lane
+counts with the 71.6 mW of its own run.
+
 Results by check:
 
 Passed: lock, size, structure, design, bench, equiv, coverage, rtl,
