@@ -80,6 +80,104 @@ if {[info exists ::env(FLOW_PORT_SDC)] && [file size $::env(FLOW_PORT_SDC)] > 0}
   }
 }
 
+# Give each lane's test_mode pin and the clock gates of its bus and line
+# stages a buffer of their own, amid them and below the lanes' pin channel.
+# The nets that reach them from the port's tree span up to 110 um, and
+# sign-off's delay calculation reads over 0.32 ns of slew at their ends where
+# the router's own reads half that, so repair leaves them alone.
+if {[info exists ::env(FLOW_TEST_BUFFER)] && $::env(FLOW_TEST_BUFFER) ne ""
+    && ![llength [get_cells -quiet test_mode_lane*]]} {
+  set lane_bottom [expr {[[[$block findInst u_lane0] getBBox] yMin] / 1000.0}]
+  set ceiling [expr {$lane_bottom - $::env(FLOW_PIN_CHANNEL) - 2.0}]
+  set tree [list [get_nets -of_objects [get_ports test_mode]]]
+  set nets {}
+  while {[llength $tree]} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    lappend nets $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set inst [get_cells -of_objects $load]
+      if {[get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+        lappend tree [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+      }
+    }
+  }
+  foreach net $nets {
+    foreach lane {0 1 2 3} {
+      set group {}
+      set xs {}
+      set ys {}
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set name [get_full_name $load]
+        if {$name ne "u_lane$lane/test_mode" && ![string match "u_bus_stage$lane.*" $name]
+            && ![string match "u_line_stage$lane.*" $name]} continue
+        lappend group $load
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+      }
+      if {![llength $group]} continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {min([tcl::mathop::+ {*}$ys] / [llength $ys], $ceiling)}]
+      insert_buffer -buffer_cell $::env(FLOW_TEST_BUFFER) -load_pins $group -location [list $x $y] \
+        -buffer_name test_mode_lane$lane -net_name test_mode_lane${lane}_net
+      puts "eco: test_mode buffer for lane $lane at [format {%.1f %.1f} $x $y], [llength $group] loads"
+    }
+  }
+}
+
+# Move the cells of the worst setup paths to the fastest threshold. The
+# router's timing takes no derate, so it reads sign-off's 5% as slack, and
+# setup repair with a plain margin leaves these paths alone. Hold buffers,
+# registers and barred cells keep their masters.
+if {[info exists ::env(FLOW_SWAP_MARGIN)] && $::env(FLOW_SWAP_MARGIN) ne ""} {
+  set swapped {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                 -slack_max $::env(FLOW_SWAP_MARGIN) -corner slow] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {[string match hold* $name] || $name in $swapped
+          || [get_property [get_lib_cells -of_objects $inst] is_sequential]
+          || ![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]} continue
+      set target ${base}_ASAP7_75t_SL
+      if {![llength [get_lib_cells -quiet */$target]]} continue
+      set barred 0
+      foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern $target]} { set barred 1 }
+      }
+      if {$barred} continue
+      replace_cell $inst $target
+      lappend swapped $name
+    }
+  }
+  puts "eco: [llength $swapped] cells on setup paths within $::env(FLOW_SWAP_MARGIN) ps moved to SLVT"
+}
+
+# Delay cells ahead of tdo's port buffer, so that the buffer drives the pad's
+# load and slew repair has no cause to resize them. The tester's hold in shift
+# and capture mode is timed from the core tree's latency, which the flow's
+# functional constraints do not show.
+if {[info exists ::env(FLOW_TDO_DELAYS)] && $::env(FLOW_TDO_DELAYS) > 0
+    && ![llength [get_cells -quiet tdo_delay_*]]} {
+  set net [get_nets -of_objects [get_ports tdo]]
+  while {1} {
+    set port_buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    if {[string match output* [get_full_name $port_buffer]]} break
+    set net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==input"]]
+  }
+  set buffer_input [get_pins -of_objects $port_buffer -filter "direction==input"]
+  for {set step 1} {$step <= $::env(FLOW_TDO_DELAYS)} {incr step} {
+    insert_buffer -buffer_cell $::env(FLOW_TDO_DELAY_CELL) -load_pins $buffer_input \
+      -buffer_name tdo_delay_$step -net_name tdo_delay_net_$step
+  }
+  set_dont_touch [get_cells {tdo_delay_* tdo_hold_*}]
+  puts "eco: $::env(FLOW_TDO_DELAYS) delay cells ahead of [get_full_name $port_buffer]"
+}
+
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose

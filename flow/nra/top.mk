@@ -204,7 +204,10 @@ top-early: $(TOP_RESULTS)/3_place.odb
 # A second round starts from that variant with the wires and the constraints
 # of its whole sign-off run:
 #   make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_SLACK_OUT=build/signoff/nra TOP_ECO_PORTS=1
-# which also times the ports with the budgets of that run's constraints.
+# which also times the ports with the budgets of that run's constraints. The
+# third round (make signoff lists its settings) adds the edits that those
+# repairs can't see: a test_mode buffer under each lane, SLVT on the setup
+# paths within a margin, and delay cells ahead of tdo's port buffer.
 TOP_ECO_FROM ?= base
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_FROM)
@@ -217,6 +220,10 @@ TOP_ECO_PORTS ?=
 TOP_ECO_PORT_SDC := $(TOP_ECO_RESULTS)/ports.sdc
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_TEST_BUFFER ?=
+TOP_ECO_SWAP_MARGIN ?=
+TOP_ECO_TDO_DELAYS ?=
+TOP_PIN_CHANNEL := $(shell sed -n 's/^export TOP_PIN_CHANNEL = //p' $(TOP_HOOKS)/config.mk)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
@@ -240,6 +247,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb $(TOP_HOOKS)/eco.
 	FLOW_SPEF_SLOW=$(TOP_SLACK_OUT)/parasitics/SS.spef FLOW_SPEF_FAST=$(TOP_SLACK_OUT)/parasitics/FF.spef \
 	FLOW_RC=$(ASAP7)/setRC.tcl FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	FLOW_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FLOW_TDO_DELAY_CELL=HB4xp67_ASAP7_75t_R \
+	FLOW_TEST_BUFFER=$(TOP_ECO_TEST_BUFFER) FLOW_SWAP_MARGIN=$(TOP_ECO_SWAP_MARGIN) FLOW_TDO_DELAYS=$(TOP_ECO_TDO_DELAYS) \
+	FLOW_PIN_CHANNEL=$(TOP_PIN_CHANNEL) \
 	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco.tcl 2>&1 | tee $(TOP_ECO_LOGS)/6_0_eco.log; \
 	test -f $@
 
