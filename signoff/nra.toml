@@ -4,9 +4,10 @@ design = "design.json"
 # time-out stopped the third
 patience = 6
 
-# The routed top before (base) or after its first (eco) or second (eco2) timing ECO
+# The routed top before (base) or after its timing ECO rounds (eco, eco2,
+# eco3), or after the grid ECO on the last of them (final)
 [vars]
-variant = "eco2"
+variant = "final"
 
 [files]
 synth = "build/nra/synth/nra.v"
@@ -118,139 +119,141 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP controller, instruction and BIST start bit at once, and trst_n is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset whatever the timing of the release"
 
-# IR drop: VDD and VSS bumps on a 50 um grid in alternating columns, over the
-# M9 straps that the grid puts under them: VSS columns at x = 21.5 + 100k and
-# VDD columns at x = 71.5 + 100k um, each with nine bumps from y = 16.6 um,
-# 50 um apart. Each bump feeds its strap at its centre and 8 um either side,
-# within its 16 um landing; every point lies on both rails' straps' length.
+# IR drop: VDD and VSS bumps in turn on a 50 um grid, both rails in every
+# column, over the M9 straps that the grid script lays over the block.
+# Columns at x = 22.3 + 50i um, rows at y = 16.6 + 50j um; the bump
+# at column i and row j is VSS where i + j is even. Each bump feeds the
+# straps of its rail that lie under its 16 um pad, at its centre and 6 um
+# either side.
+# Written by scripts/bump_sources.py.
 [power]
 sources.VDD = [
-  ["M9", 71.5, 8.6], ["M9", 71.5, 16.6], ["M9", 71.5, 24.6],
-  ["M9", 71.5, 58.6], ["M9", 71.5, 66.6], ["M9", 71.5, 74.6],
-  ["M9", 71.5, 108.6], ["M9", 71.5, 116.6], ["M9", 71.5, 124.6],
-  ["M9", 71.5, 158.6], ["M9", 71.5, 166.6], ["M9", 71.5, 174.6],
-  ["M9", 71.5, 208.6], ["M9", 71.5, 216.6], ["M9", 71.5, 224.6],
-  ["M9", 71.5, 258.6], ["M9", 71.5, 266.6], ["M9", 71.5, 274.6],
-  ["M9", 71.5, 308.6], ["M9", 71.5, 316.6], ["M9", 71.5, 324.6],
-  ["M9", 71.5, 358.6], ["M9", 71.5, 366.6], ["M9", 71.5, 374.6],
-  ["M9", 71.5, 408.6], ["M9", 71.5, 416.6], ["M9", 71.5, 424.6],
-  ["M9", 171.5, 8.6], ["M9", 171.5, 16.6], ["M9", 171.5, 24.6],
-  ["M9", 171.5, 58.6], ["M9", 171.5, 66.6], ["M9", 171.5, 74.6],
-  ["M9", 171.5, 108.6], ["M9", 171.5, 116.6], ["M9", 171.5, 124.6],
-  ["M9", 171.5, 158.6], ["M9", 171.5, 166.6], ["M9", 171.5, 174.6],
-  ["M9", 171.5, 208.6], ["M9", 171.5, 216.6], ["M9", 171.5, 224.6],
-  ["M9", 171.5, 258.6], ["M9", 171.5, 266.6], ["M9", 171.5, 274.6],
-  ["M9", 171.5, 308.6], ["M9", 171.5, 316.6], ["M9", 171.5, 324.6],
-  ["M9", 171.5, 358.6], ["M9", 171.5, 366.6], ["M9", 171.5, 374.6],
-  ["M9", 171.5, 408.6], ["M9", 171.5, 416.6], ["M9", 171.5, 424.6],
-  ["M9", 271.5, 8.6], ["M9", 271.5, 16.6], ["M9", 271.5, 24.6],
-  ["M9", 271.5, 58.6], ["M9", 271.5, 66.6], ["M9", 271.5, 74.6],
-  ["M9", 271.5, 108.6], ["M9", 271.5, 116.6], ["M9", 271.5, 124.6],
-  ["M9", 271.5, 158.6], ["M9", 271.5, 166.6], ["M9", 271.5, 174.6],
-  ["M9", 271.5, 208.6], ["M9", 271.5, 216.6], ["M9", 271.5, 224.6],
-  ["M9", 271.5, 258.6], ["M9", 271.5, 266.6], ["M9", 271.5, 274.6],
-  ["M9", 271.5, 308.6], ["M9", 271.5, 316.6], ["M9", 271.5, 324.6],
-  ["M9", 271.5, 358.6], ["M9", 271.5, 366.6], ["M9", 271.5, 374.6],
-  ["M9", 271.5, 408.6], ["M9", 271.5, 416.6], ["M9", 271.5, 424.6],
-  ["M9", 371.5, 8.6], ["M9", 371.5, 16.6], ["M9", 371.5, 24.6],
-  ["M9", 371.5, 58.6], ["M9", 371.5, 66.6], ["M9", 371.5, 74.6],
-  ["M9", 371.5, 108.6], ["M9", 371.5, 116.6], ["M9", 371.5, 124.6],
-  ["M9", 371.5, 158.6], ["M9", 371.5, 166.6], ["M9", 371.5, 174.6],
-  ["M9", 371.5, 208.6], ["M9", 371.5, 216.6], ["M9", 371.5, 224.6],
-  ["M9", 371.5, 258.6], ["M9", 371.5, 266.6], ["M9", 371.5, 274.6],
-  ["M9", 371.5, 308.6], ["M9", 371.5, 316.6], ["M9", 371.5, 324.6],
-  ["M9", 371.5, 358.6], ["M9", 371.5, 366.6], ["M9", 371.5, 374.6],
-  ["M9", 371.5, 408.6], ["M9", 371.5, 416.6], ["M9", 371.5, 424.6],
-  ["M9", 471.5, 8.6], ["M9", 471.5, 16.6], ["M9", 471.5, 24.6],
-  ["M9", 471.5, 58.6], ["M9", 471.5, 66.6], ["M9", 471.5, 74.6],
-  ["M9", 471.5, 108.6], ["M9", 471.5, 116.6], ["M9", 471.5, 124.6],
-  ["M9", 471.5, 158.6], ["M9", 471.5, 166.6], ["M9", 471.5, 174.6],
-  ["M9", 471.5, 208.6], ["M9", 471.5, 216.6], ["M9", 471.5, 224.6],
-  ["M9", 471.5, 258.6], ["M9", 471.5, 266.6], ["M9", 471.5, 274.6],
-  ["M9", 471.5, 308.6], ["M9", 471.5, 316.6], ["M9", 471.5, 324.6],
-  ["M9", 471.5, 358.6], ["M9", 471.5, 366.6], ["M9", 471.5, 374.6],
-  ["M9", 471.5, 408.6], ["M9", 471.5, 416.6], ["M9", 471.5, 424.6],
-  ["M9", 571.5, 8.6], ["M9", 571.5, 16.6], ["M9", 571.5, 24.6],
-  ["M9", 571.5, 58.6], ["M9", 571.5, 66.6], ["M9", 571.5, 74.6],
-  ["M9", 571.5, 108.6], ["M9", 571.5, 116.6], ["M9", 571.5, 124.6],
-  ["M9", 571.5, 158.6], ["M9", 571.5, 166.6], ["M9", 571.5, 174.6],
-  ["M9", 571.5, 208.6], ["M9", 571.5, 216.6], ["M9", 571.5, 224.6],
-  ["M9", 571.5, 258.6], ["M9", 571.5, 266.6], ["M9", 571.5, 274.6],
-  ["M9", 571.5, 308.6], ["M9", 571.5, 316.6], ["M9", 571.5, 324.6],
-  ["M9", 571.5, 358.6], ["M9", 571.5, 366.6], ["M9", 571.5, 374.6],
-  ["M9", 571.5, 408.6], ["M9", 571.5, 416.6], ["M9", 571.5, 424.6],
-  ["M9", 671.5, 8.6], ["M9", 671.5, 16.6], ["M9", 671.5, 24.6],
-  ["M9", 671.5, 58.6], ["M9", 671.5, 66.6], ["M9", 671.5, 74.6],
-  ["M9", 671.5, 108.6], ["M9", 671.5, 116.6], ["M9", 671.5, 124.6],
-  ["M9", 671.5, 158.6], ["M9", 671.5, 166.6], ["M9", 671.5, 174.6],
-  ["M9", 671.5, 208.6], ["M9", 671.5, 216.6], ["M9", 671.5, 224.6],
-  ["M9", 671.5, 258.6], ["M9", 671.5, 266.6], ["M9", 671.5, 274.6],
-  ["M9", 671.5, 308.6], ["M9", 671.5, 316.6], ["M9", 671.5, 324.6],
-  ["M9", 671.5, 358.6], ["M9", 671.5, 366.6], ["M9", 671.5, 374.6],
-  ["M9", 671.5, 408.6], ["M9", 671.5, 416.6], ["M9", 671.5, 424.6],
+  ["M9", 18.16, 60.6], ["M9", 18.16, 66.6], ["M9", 18.16, 72.6], ["M9", 24.16, 60.6], ["M9", 24.16, 66.6], ["M9", 24.16, 72.6],
+  ["M9", 18.16, 160.6], ["M9", 18.16, 166.6], ["M9", 18.16, 172.6], ["M9", 24.16, 160.6], ["M9", 24.16, 166.6], ["M9", 24.16, 172.6],
+  ["M9", 18.16, 260.6], ["M9", 18.16, 266.6], ["M9", 18.16, 272.6], ["M9", 24.16, 260.6], ["M9", 24.16, 266.6], ["M9", 24.16, 272.6],
+  ["M9", 18.16, 360.6], ["M9", 18.16, 366.6], ["M9", 18.16, 372.6], ["M9", 24.16, 360.6], ["M9", 24.16, 366.6], ["M9", 24.16, 372.6],
+  ["M9", 66.16, 10.6], ["M9", 66.16, 16.6], ["M9", 66.16, 22.6], ["M9", 72.16, 10.6], ["M9", 72.16, 16.6], ["M9", 72.16, 22.6], ["M9", 78.16, 10.6], ["M9", 78.16, 16.6], ["M9", 78.16, 22.6],
+  ["M9", 66.16, 110.6], ["M9", 66.16, 116.6], ["M9", 66.16, 122.6], ["M9", 72.16, 110.6], ["M9", 72.16, 116.6], ["M9", 72.16, 122.6], ["M9", 78.16, 110.6], ["M9", 78.16, 116.6], ["M9", 78.16, 122.6],
+  ["M9", 66.16, 210.6], ["M9", 66.16, 216.6], ["M9", 66.16, 222.6], ["M9", 72.16, 210.6], ["M9", 72.16, 216.6], ["M9", 72.16, 222.6], ["M9", 78.16, 210.6], ["M9", 78.16, 216.6], ["M9", 78.16, 222.6],
+  ["M9", 66.16, 310.6], ["M9", 66.16, 316.6], ["M9", 66.16, 322.6], ["M9", 72.16, 310.6], ["M9", 72.16, 316.6], ["M9", 72.16, 322.6], ["M9", 78.16, 310.6], ["M9", 78.16, 316.6], ["M9", 78.16, 322.6],
+  ["M9", 66.16, 410.6], ["M9", 66.16, 416.6], ["M9", 66.16, 422.6], ["M9", 72.16, 410.6], ["M9", 72.16, 416.6], ["M9", 72.16, 422.6], ["M9", 78.16, 410.6], ["M9", 78.16, 416.6], ["M9", 78.16, 422.6],
+  ["M9", 120.16, 60.6], ["M9", 120.16, 66.6], ["M9", 120.16, 72.6], ["M9", 126.16, 60.6], ["M9", 126.16, 66.6], ["M9", 126.16, 72.6],
+  ["M9", 120.16, 160.6], ["M9", 120.16, 166.6], ["M9", 120.16, 172.6], ["M9", 126.16, 160.6], ["M9", 126.16, 166.6], ["M9", 126.16, 172.6],
+  ["M9", 120.16, 260.6], ["M9", 120.16, 266.6], ["M9", 120.16, 272.6], ["M9", 126.16, 260.6], ["M9", 126.16, 266.6], ["M9", 126.16, 272.6],
+  ["M9", 120.16, 360.6], ["M9", 120.16, 366.6], ["M9", 120.16, 372.6], ["M9", 126.16, 360.6], ["M9", 126.16, 366.6], ["M9", 126.16, 372.6],
+  ["M9", 168.16, 10.6], ["M9", 168.16, 16.6], ["M9", 168.16, 22.6], ["M9", 174.16, 10.6], ["M9", 174.16, 16.6], ["M9", 174.16, 22.6],
+  ["M9", 168.16, 110.6], ["M9", 168.16, 116.6], ["M9", 168.16, 122.6], ["M9", 174.16, 110.6], ["M9", 174.16, 116.6], ["M9", 174.16, 122.6],
+  ["M9", 168.16, 210.6], ["M9", 168.16, 216.6], ["M9", 168.16, 222.6], ["M9", 174.16, 210.6], ["M9", 174.16, 216.6], ["M9", 174.16, 222.6],
+  ["M9", 168.16, 310.6], ["M9", 168.16, 316.6], ["M9", 168.16, 322.6], ["M9", 174.16, 310.6], ["M9", 174.16, 316.6], ["M9", 174.16, 322.6],
+  ["M9", 168.16, 410.6], ["M9", 168.16, 416.6], ["M9", 168.16, 422.6], ["M9", 174.16, 410.6], ["M9", 174.16, 416.6], ["M9", 174.16, 422.6],
+  ["M9", 216.16, 60.6], ["M9", 216.16, 66.6], ["M9", 216.16, 72.6], ["M9", 222.16, 60.6], ["M9", 222.16, 66.6], ["M9", 222.16, 72.6], ["M9", 228.16, 60.6], ["M9", 228.16, 66.6], ["M9", 228.16, 72.6],
+  ["M9", 216.16, 160.6], ["M9", 216.16, 166.6], ["M9", 216.16, 172.6], ["M9", 222.16, 160.6], ["M9", 222.16, 166.6], ["M9", 222.16, 172.6], ["M9", 228.16, 160.6], ["M9", 228.16, 166.6], ["M9", 228.16, 172.6],
+  ["M9", 216.16, 260.6], ["M9", 216.16, 266.6], ["M9", 216.16, 272.6], ["M9", 222.16, 260.6], ["M9", 222.16, 266.6], ["M9", 222.16, 272.6], ["M9", 228.16, 260.6], ["M9", 228.16, 266.6], ["M9", 228.16, 272.6],
+  ["M9", 216.16, 360.6], ["M9", 216.16, 366.6], ["M9", 216.16, 372.6], ["M9", 222.16, 360.6], ["M9", 222.16, 366.6], ["M9", 222.16, 372.6], ["M9", 228.16, 360.6], ["M9", 228.16, 366.6], ["M9", 228.16, 372.6],
+  ["M9", 270.16, 10.6], ["M9", 270.16, 16.6], ["M9", 270.16, 22.6], ["M9", 276.16, 10.6], ["M9", 276.16, 16.6], ["M9", 276.16, 22.6],
+  ["M9", 270.16, 110.6], ["M9", 270.16, 116.6], ["M9", 270.16, 122.6], ["M9", 276.16, 110.6], ["M9", 276.16, 116.6], ["M9", 276.16, 122.6],
+  ["M9", 270.16, 210.6], ["M9", 270.16, 216.6], ["M9", 270.16, 222.6], ["M9", 276.16, 210.6], ["M9", 276.16, 216.6], ["M9", 276.16, 222.6],
+  ["M9", 270.16, 310.6], ["M9", 270.16, 316.6], ["M9", 270.16, 322.6], ["M9", 276.16, 310.6], ["M9", 276.16, 316.6], ["M9", 276.16, 322.6],
+  ["M9", 270.16, 410.6], ["M9", 270.16, 416.6], ["M9", 270.16, 422.6], ["M9", 276.16, 410.6], ["M9", 276.16, 416.6], ["M9", 276.16, 422.6],
+  ["M9", 318.16, 60.6], ["M9", 318.16, 66.6], ["M9", 318.16, 72.6], ["M9", 324.16, 60.6], ["M9", 324.16, 66.6], ["M9", 324.16, 72.6],
+  ["M9", 318.16, 160.6], ["M9", 318.16, 166.6], ["M9", 318.16, 172.6], ["M9", 324.16, 160.6], ["M9", 324.16, 166.6], ["M9", 324.16, 172.6],
+  ["M9", 318.16, 260.6], ["M9", 318.16, 266.6], ["M9", 318.16, 272.6], ["M9", 324.16, 260.6], ["M9", 324.16, 266.6], ["M9", 324.16, 272.6],
+  ["M9", 318.16, 360.6], ["M9", 318.16, 366.6], ["M9", 318.16, 372.6], ["M9", 324.16, 360.6], ["M9", 324.16, 366.6], ["M9", 324.16, 372.6],
+  ["M9", 366.16, 10.6], ["M9", 366.16, 16.6], ["M9", 366.16, 22.6], ["M9", 372.16, 10.6], ["M9", 372.16, 16.6], ["M9", 372.16, 22.6], ["M9", 378.16, 10.6], ["M9", 378.16, 16.6], ["M9", 378.16, 22.6],
+  ["M9", 366.16, 110.6], ["M9", 366.16, 116.6], ["M9", 366.16, 122.6], ["M9", 372.16, 110.6], ["M9", 372.16, 116.6], ["M9", 372.16, 122.6], ["M9", 378.16, 110.6], ["M9", 378.16, 116.6], ["M9", 378.16, 122.6],
+  ["M9", 366.16, 210.6], ["M9", 366.16, 216.6], ["M9", 366.16, 222.6], ["M9", 372.16, 210.6], ["M9", 372.16, 216.6], ["M9", 372.16, 222.6], ["M9", 378.16, 210.6], ["M9", 378.16, 216.6], ["M9", 378.16, 222.6],
+  ["M9", 366.16, 310.6], ["M9", 366.16, 316.6], ["M9", 366.16, 322.6], ["M9", 372.16, 310.6], ["M9", 372.16, 316.6], ["M9", 372.16, 322.6], ["M9", 378.16, 310.6], ["M9", 378.16, 316.6], ["M9", 378.16, 322.6],
+  ["M9", 366.16, 410.6], ["M9", 366.16, 416.6], ["M9", 366.16, 422.6], ["M9", 372.16, 410.6], ["M9", 372.16, 416.6], ["M9", 372.16, 422.6], ["M9", 378.16, 410.6], ["M9", 378.16, 416.6], ["M9", 378.16, 422.6],
+  ["M9", 420.16, 60.6], ["M9", 420.16, 66.6], ["M9", 420.16, 72.6], ["M9", 426.16, 60.6], ["M9", 426.16, 66.6], ["M9", 426.16, 72.6],
+  ["M9", 420.16, 160.6], ["M9", 420.16, 166.6], ["M9", 420.16, 172.6], ["M9", 426.16, 160.6], ["M9", 426.16, 166.6], ["M9", 426.16, 172.6],
+  ["M9", 420.16, 260.6], ["M9", 420.16, 266.6], ["M9", 420.16, 272.6], ["M9", 426.16, 260.6], ["M9", 426.16, 266.6], ["M9", 426.16, 272.6],
+  ["M9", 420.16, 360.6], ["M9", 420.16, 366.6], ["M9", 420.16, 372.6], ["M9", 426.16, 360.6], ["M9", 426.16, 366.6], ["M9", 426.16, 372.6],
+  ["M9", 468.16, 10.6], ["M9", 468.16, 16.6], ["M9", 468.16, 22.6], ["M9", 474.16, 10.6], ["M9", 474.16, 16.6], ["M9", 474.16, 22.6],
+  ["M9", 468.16, 110.6], ["M9", 468.16, 116.6], ["M9", 468.16, 122.6], ["M9", 474.16, 110.6], ["M9", 474.16, 116.6], ["M9", 474.16, 122.6],
+  ["M9", 468.16, 210.6], ["M9", 468.16, 216.6], ["M9", 468.16, 222.6], ["M9", 474.16, 210.6], ["M9", 474.16, 216.6], ["M9", 474.16, 222.6],
+  ["M9", 468.16, 310.6], ["M9", 468.16, 316.6], ["M9", 468.16, 322.6], ["M9", 474.16, 310.6], ["M9", 474.16, 316.6], ["M9", 474.16, 322.6],
+  ["M9", 468.16, 410.6], ["M9", 468.16, 416.6], ["M9", 468.16, 422.6], ["M9", 474.16, 410.6], ["M9", 474.16, 416.6], ["M9", 474.16, 422.6],
+  ["M9", 516.16, 60.6], ["M9", 516.16, 66.6], ["M9", 516.16, 72.6], ["M9", 522.16, 60.6], ["M9", 522.16, 66.6], ["M9", 522.16, 72.6], ["M9", 528.16, 60.6], ["M9", 528.16, 66.6], ["M9", 528.16, 72.6],
+  ["M9", 516.16, 160.6], ["M9", 516.16, 166.6], ["M9", 516.16, 172.6], ["M9", 522.16, 160.6], ["M9", 522.16, 166.6], ["M9", 522.16, 172.6], ["M9", 528.16, 160.6], ["M9", 528.16, 166.6], ["M9", 528.16, 172.6],
+  ["M9", 516.16, 260.6], ["M9", 516.16, 266.6], ["M9", 516.16, 272.6], ["M9", 522.16, 260.6], ["M9", 522.16, 266.6], ["M9", 522.16, 272.6], ["M9", 528.16, 260.6], ["M9", 528.16, 266.6], ["M9", 528.16, 272.6],
+  ["M9", 516.16, 360.6], ["M9", 516.16, 366.6], ["M9", 516.16, 372.6], ["M9", 522.16, 360.6], ["M9", 522.16, 366.6], ["M9", 522.16, 372.6], ["M9", 528.16, 360.6], ["M9", 528.16, 366.6], ["M9", 528.16, 372.6],
+  ["M9", 570.16, 10.6], ["M9", 570.16, 16.6], ["M9", 570.16, 22.6], ["M9", 576.16, 10.6], ["M9", 576.16, 16.6], ["M9", 576.16, 22.6],
+  ["M9", 570.16, 110.6], ["M9", 570.16, 116.6], ["M9", 570.16, 122.6], ["M9", 576.16, 110.6], ["M9", 576.16, 116.6], ["M9", 576.16, 122.6],
+  ["M9", 570.16, 210.6], ["M9", 570.16, 216.6], ["M9", 570.16, 222.6], ["M9", 576.16, 210.6], ["M9", 576.16, 216.6], ["M9", 576.16, 222.6],
+  ["M9", 570.16, 310.6], ["M9", 570.16, 316.6], ["M9", 570.16, 322.6], ["M9", 576.16, 310.6], ["M9", 576.16, 316.6], ["M9", 576.16, 322.6],
+  ["M9", 570.16, 410.6], ["M9", 570.16, 416.6], ["M9", 570.16, 422.6], ["M9", 576.16, 410.6], ["M9", 576.16, 416.6], ["M9", 576.16, 422.6],
+  ["M9", 618.16, 60.6], ["M9", 618.16, 66.6], ["M9", 618.16, 72.6], ["M9", 624.16, 60.6], ["M9", 624.16, 66.6], ["M9", 624.16, 72.6],
+  ["M9", 618.16, 160.6], ["M9", 618.16, 166.6], ["M9", 618.16, 172.6], ["M9", 624.16, 160.6], ["M9", 624.16, 166.6], ["M9", 624.16, 172.6],
+  ["M9", 618.16, 260.6], ["M9", 618.16, 266.6], ["M9", 618.16, 272.6], ["M9", 624.16, 260.6], ["M9", 624.16, 266.6], ["M9", 624.16, 272.6],
+  ["M9", 618.16, 360.6], ["M9", 618.16, 366.6], ["M9", 618.16, 372.6], ["M9", 624.16, 360.6], ["M9", 624.16, 366.6], ["M9", 624.16, 372.6],
+  ["M9", 666.16, 10.6], ["M9", 666.16, 16.6], ["M9", 666.16, 22.6], ["M9", 672.16, 10.6], ["M9", 672.16, 16.6], ["M9", 672.16, 22.6], ["M9", 678.16, 10.6], ["M9", 678.16, 16.6], ["M9", 678.16, 22.6],
+  ["M9", 666.16, 110.6], ["M9", 666.16, 116.6], ["M9", 666.16, 122.6], ["M9", 672.16, 110.6], ["M9", 672.16, 116.6], ["M9", 672.16, 122.6], ["M9", 678.16, 110.6], ["M9", 678.16, 116.6], ["M9", 678.16, 122.6],
+  ["M9", 666.16, 210.6], ["M9", 666.16, 216.6], ["M9", 666.16, 222.6], ["M9", 672.16, 210.6], ["M9", 672.16, 216.6], ["M9", 672.16, 222.6], ["M9", 678.16, 210.6], ["M9", 678.16, 216.6], ["M9", 678.16, 222.6],
+  ["M9", 666.16, 310.6], ["M9", 666.16, 316.6], ["M9", 666.16, 322.6], ["M9", 672.16, 310.6], ["M9", 672.16, 316.6], ["M9", 672.16, 322.6], ["M9", 678.16, 310.6], ["M9", 678.16, 316.6], ["M9", 678.16, 322.6],
+  ["M9", 666.16, 410.6], ["M9", 666.16, 416.6], ["M9", 666.16, 422.6], ["M9", 672.16, 410.6], ["M9", 672.16, 416.6], ["M9", 672.16, 422.6], ["M9", 678.16, 410.6], ["M9", 678.16, 416.6], ["M9", 678.16, 422.6],
 ]
 sources.VSS = [
-  ["M9", 21.5, 8.6], ["M9", 21.5, 16.6], ["M9", 21.5, 24.6],
-  ["M9", 21.5, 58.6], ["M9", 21.5, 66.6], ["M9", 21.5, 74.6],
-  ["M9", 21.5, 108.6], ["M9", 21.5, 116.6], ["M9", 21.5, 124.6],
-  ["M9", 21.5, 158.6], ["M9", 21.5, 166.6], ["M9", 21.5, 174.6],
-  ["M9", 21.5, 208.6], ["M9", 21.5, 216.6], ["M9", 21.5, 224.6],
-  ["M9", 21.5, 258.6], ["M9", 21.5, 266.6], ["M9", 21.5, 274.6],
-  ["M9", 21.5, 308.6], ["M9", 21.5, 316.6], ["M9", 21.5, 324.6],
-  ["M9", 21.5, 358.6], ["M9", 21.5, 366.6], ["M9", 21.5, 374.6],
-  ["M9", 21.5, 408.6], ["M9", 21.5, 416.6], ["M9", 21.5, 424.6],
-  ["M9", 121.5, 8.6], ["M9", 121.5, 16.6], ["M9", 121.5, 24.6],
-  ["M9", 121.5, 58.6], ["M9", 121.5, 66.6], ["M9", 121.5, 74.6],
-  ["M9", 121.5, 108.6], ["M9", 121.5, 116.6], ["M9", 121.5, 124.6],
-  ["M9", 121.5, 158.6], ["M9", 121.5, 166.6], ["M9", 121.5, 174.6],
-  ["M9", 121.5, 208.6], ["M9", 121.5, 216.6], ["M9", 121.5, 224.6],
-  ["M9", 121.5, 258.6], ["M9", 121.5, 266.6], ["M9", 121.5, 274.6],
-  ["M9", 121.5, 308.6], ["M9", 121.5, 316.6], ["M9", 121.5, 324.6],
-  ["M9", 121.5, 358.6], ["M9", 121.5, 366.6], ["M9", 121.5, 374.6],
-  ["M9", 121.5, 408.6], ["M9", 121.5, 416.6], ["M9", 121.5, 424.6],
-  ["M9", 221.5, 8.6], ["M9", 221.5, 16.6], ["M9", 221.5, 24.6],
-  ["M9", 221.5, 58.6], ["M9", 221.5, 66.6], ["M9", 221.5, 74.6],
-  ["M9", 221.5, 108.6], ["M9", 221.5, 116.6], ["M9", 221.5, 124.6],
-  ["M9", 221.5, 158.6], ["M9", 221.5, 166.6], ["M9", 221.5, 174.6],
-  ["M9", 221.5, 208.6], ["M9", 221.5, 216.6], ["M9", 221.5, 224.6],
-  ["M9", 221.5, 258.6], ["M9", 221.5, 266.6], ["M9", 221.5, 274.6],
-  ["M9", 221.5, 308.6], ["M9", 221.5, 316.6], ["M9", 221.5, 324.6],
-  ["M9", 221.5, 358.6], ["M9", 221.5, 366.6], ["M9", 221.5, 374.6],
-  ["M9", 221.5, 408.6], ["M9", 221.5, 416.6], ["M9", 221.5, 424.6],
-  ["M9", 321.5, 8.6], ["M9", 321.5, 16.6], ["M9", 321.5, 24.6],
-  ["M9", 321.5, 58.6], ["M9", 321.5, 66.6], ["M9", 321.5, 74.6],
-  ["M9", 321.5, 108.6], ["M9", 321.5, 116.6], ["M9", 321.5, 124.6],
-  ["M9", 321.5, 158.6], ["M9", 321.5, 166.6], ["M9", 321.5, 174.6],
-  ["M9", 321.5, 208.6], ["M9", 321.5, 216.6], ["M9", 321.5, 224.6],
-  ["M9", 321.5, 258.6], ["M9", 321.5, 266.6], ["M9", 321.5, 274.6],
-  ["M9", 321.5, 308.6], ["M9", 321.5, 316.6], ["M9", 321.5, 324.6],
-  ["M9", 321.5, 358.6], ["M9", 321.5, 366.6], ["M9", 321.5, 374.6],
-  ["M9", 321.5, 408.6], ["M9", 321.5, 416.6], ["M9", 321.5, 424.6],
-  ["M9", 421.5, 8.6], ["M9", 421.5, 16.6], ["M9", 421.5, 24.6],
-  ["M9", 421.5, 58.6], ["M9", 421.5, 66.6], ["M9", 421.5, 74.6],
-  ["M9", 421.5, 108.6], ["M9", 421.5, 116.6], ["M9", 421.5, 124.6],
-  ["M9", 421.5, 158.6], ["M9", 421.5, 166.6], ["M9", 421.5, 174.6],
-  ["M9", 421.5, 208.6], ["M9", 421.5, 216.6], ["M9", 421.5, 224.6],
-  ["M9", 421.5, 258.6], ["M9", 421.5, 266.6], ["M9", 421.5, 274.6],
-  ["M9", 421.5, 308.6], ["M9", 421.5, 316.6], ["M9", 421.5, 324.6],
-  ["M9", 421.5, 358.6], ["M9", 421.5, 366.6], ["M9", 421.5, 374.6],
-  ["M9", 421.5, 408.6], ["M9", 421.5, 416.6], ["M9", 421.5, 424.6],
-  ["M9", 521.5, 8.6], ["M9", 521.5, 16.6], ["M9", 521.5, 24.6],
-  ["M9", 521.5, 58.6], ["M9", 521.5, 66.6], ["M9", 521.5, 74.6],
-  ["M9", 521.5, 108.6], ["M9", 521.5, 116.6], ["M9", 521.5, 124.6],
-  ["M9", 521.5, 158.6], ["M9", 521.5, 166.6], ["M9", 521.5, 174.6],
-  ["M9", 521.5, 208.6], ["M9", 521.5, 216.6], ["M9", 521.5, 224.6],
-  ["M9", 521.5, 258.6], ["M9", 521.5, 266.6], ["M9", 521.5, 274.6],
-  ["M9", 521.5, 308.6], ["M9", 521.5, 316.6], ["M9", 521.5, 324.6],
-  ["M9", 521.5, 358.6], ["M9", 521.5, 366.6], ["M9", 521.5, 374.6],
-  ["M9", 521.5, 408.6], ["M9", 521.5, 416.6], ["M9", 521.5, 424.6],
-  ["M9", 621.5, 8.6], ["M9", 621.5, 16.6], ["M9", 621.5, 24.6],
-  ["M9", 621.5, 58.6], ["M9", 621.5, 66.6], ["M9", 621.5, 74.6],
-  ["M9", 621.5, 108.6], ["M9", 621.5, 116.6], ["M9", 621.5, 124.6],
-  ["M9", 621.5, 158.6], ["M9", 621.5, 166.6], ["M9", 621.5, 174.6],
-  ["M9", 621.5, 208.6], ["M9", 621.5, 216.6], ["M9", 621.5, 224.6],
-  ["M9", 621.5, 258.6], ["M9", 621.5, 266.6], ["M9", 621.5, 274.6],
-  ["M9", 621.5, 308.6], ["M9", 621.5, 316.6], ["M9", 621.5, 324.6],
-  ["M9", 621.5, 358.6], ["M9", 621.5, 366.6], ["M9", 621.5, 374.6],
-  ["M9", 621.5, 408.6], ["M9", 621.5, 416.6], ["M9", 621.5, 424.6],
+  ["M9", 21.16, 10.6], ["M9", 21.16, 16.6], ["M9", 21.16, 22.6], ["M9", 27.16, 10.6], ["M9", 27.16, 16.6], ["M9", 27.16, 22.6],
+  ["M9", 21.16, 110.6], ["M9", 21.16, 116.6], ["M9", 21.16, 122.6], ["M9", 27.16, 110.6], ["M9", 27.16, 116.6], ["M9", 27.16, 122.6],
+  ["M9", 21.16, 210.6], ["M9", 21.16, 216.6], ["M9", 21.16, 222.6], ["M9", 27.16, 210.6], ["M9", 27.16, 216.6], ["M9", 27.16, 222.6],
+  ["M9", 21.16, 310.6], ["M9", 21.16, 316.6], ["M9", 21.16, 322.6], ["M9", 27.16, 310.6], ["M9", 27.16, 316.6], ["M9", 27.16, 322.6],
+  ["M9", 21.16, 410.6], ["M9", 21.16, 416.6], ["M9", 21.16, 422.6], ["M9", 27.16, 410.6], ["M9", 27.16, 416.6], ["M9", 27.16, 422.6],
+  ["M9", 69.16, 60.6], ["M9", 69.16, 66.6], ["M9", 69.16, 72.6], ["M9", 75.16, 60.6], ["M9", 75.16, 66.6], ["M9", 75.16, 72.6],
+  ["M9", 69.16, 160.6], ["M9", 69.16, 166.6], ["M9", 69.16, 172.6], ["M9", 75.16, 160.6], ["M9", 75.16, 166.6], ["M9", 75.16, 172.6],
+  ["M9", 69.16, 260.6], ["M9", 69.16, 266.6], ["M9", 69.16, 272.6], ["M9", 75.16, 260.6], ["M9", 75.16, 266.6], ["M9", 75.16, 272.6],
+  ["M9", 69.16, 360.6], ["M9", 69.16, 366.6], ["M9", 69.16, 372.6], ["M9", 75.16, 360.6], ["M9", 75.16, 366.6], ["M9", 75.16, 372.6],
+  ["M9", 117.16, 10.6], ["M9", 117.16, 16.6], ["M9", 117.16, 22.6], ["M9", 123.16, 10.6], ["M9", 123.16, 16.6], ["M9", 123.16, 22.6], ["M9", 129.16, 10.6], ["M9", 129.16, 16.6], ["M9", 129.16, 22.6],
+  ["M9", 117.16, 110.6], ["M9", 117.16, 116.6], ["M9", 117.16, 122.6], ["M9", 123.16, 110.6], ["M9", 123.16, 116.6], ["M9", 123.16, 122.6], ["M9", 129.16, 110.6], ["M9", 129.16, 116.6], ["M9", 129.16, 122.6],
+  ["M9", 117.16, 210.6], ["M9", 117.16, 216.6], ["M9", 117.16, 222.6], ["M9", 123.16, 210.6], ["M9", 123.16, 216.6], ["M9", 123.16, 222.6], ["M9", 129.16, 210.6], ["M9", 129.16, 216.6], ["M9", 129.16, 222.6],
+  ["M9", 117.16, 310.6], ["M9", 117.16, 316.6], ["M9", 117.16, 322.6], ["M9", 123.16, 310.6], ["M9", 123.16, 316.6], ["M9", 123.16, 322.6], ["M9", 129.16, 310.6], ["M9", 129.16, 316.6], ["M9", 129.16, 322.6],
+  ["M9", 117.16, 410.6], ["M9", 117.16, 416.6], ["M9", 117.16, 422.6], ["M9", 123.16, 410.6], ["M9", 123.16, 416.6], ["M9", 123.16, 422.6], ["M9", 129.16, 410.6], ["M9", 129.16, 416.6], ["M9", 129.16, 422.6],
+  ["M9", 171.16, 60.6], ["M9", 171.16, 66.6], ["M9", 171.16, 72.6], ["M9", 177.16, 60.6], ["M9", 177.16, 66.6], ["M9", 177.16, 72.6],
+  ["M9", 171.16, 160.6], ["M9", 171.16, 166.6], ["M9", 171.16, 172.6], ["M9", 177.16, 160.6], ["M9", 177.16, 166.6], ["M9", 177.16, 172.6],
+  ["M9", 171.16, 260.6], ["M9", 171.16, 266.6], ["M9", 171.16, 272.6], ["M9", 177.16, 260.6], ["M9", 177.16, 266.6], ["M9", 177.16, 272.6],
+  ["M9", 171.16, 360.6], ["M9", 171.16, 366.6], ["M9", 171.16, 372.6], ["M9", 177.16, 360.6], ["M9", 177.16, 366.6], ["M9", 177.16, 372.6],
+  ["M9", 219.16, 10.6], ["M9", 219.16, 16.6], ["M9", 219.16, 22.6], ["M9", 225.16, 10.6], ["M9", 225.16, 16.6], ["M9", 225.16, 22.6],
+  ["M9", 219.16, 110.6], ["M9", 219.16, 116.6], ["M9", 219.16, 122.6], ["M9", 225.16, 110.6], ["M9", 225.16, 116.6], ["M9", 225.16, 122.6],
+  ["M9", 219.16, 210.6], ["M9", 219.16, 216.6], ["M9", 219.16, 222.6], ["M9", 225.16, 210.6], ["M9", 225.16, 216.6], ["M9", 225.16, 222.6],
+  ["M9", 219.16, 310.6], ["M9", 219.16, 316.6], ["M9", 219.16, 322.6], ["M9", 225.16, 310.6], ["M9", 225.16, 316.6], ["M9", 225.16, 322.6],
+  ["M9", 219.16, 410.6], ["M9", 219.16, 416.6], ["M9", 219.16, 422.6], ["M9", 225.16, 410.6], ["M9", 225.16, 416.6], ["M9", 225.16, 422.6],
+  ["M9", 267.16, 60.6], ["M9", 267.16, 66.6], ["M9", 267.16, 72.6], ["M9", 273.16, 60.6], ["M9", 273.16, 66.6], ["M9", 273.16, 72.6], ["M9", 279.16, 60.6], ["M9", 279.16, 66.6], ["M9", 279.16, 72.6],
+  ["M9", 267.16, 160.6], ["M9", 267.16, 166.6], ["M9", 267.16, 172.6], ["M9", 273.16, 160.6], ["M9", 273.16, 166.6], ["M9", 273.16, 172.6], ["M9", 279.16, 160.6], ["M9", 279.16, 166.6], ["M9", 279.16, 172.6],
+  ["M9", 267.16, 260.6], ["M9", 267.16, 266.6], ["M9", 267.16, 272.6], ["M9", 273.16, 260.6], ["M9", 273.16, 266.6], ["M9", 273.16, 272.6], ["M9", 279.16, 260.6], ["M9", 279.16, 266.6], ["M9", 279.16, 272.6],
+  ["M9", 267.16, 360.6], ["M9", 267.16, 366.6], ["M9", 267.16, 372.6], ["M9", 273.16, 360.6], ["M9", 273.16, 366.6], ["M9", 273.16, 372.6], ["M9", 279.16, 360.6], ["M9", 279.16, 366.6], ["M9", 279.16, 372.6],
+  ["M9", 321.16, 10.6], ["M9", 321.16, 16.6], ["M9", 321.16, 22.6], ["M9", 327.16, 10.6], ["M9", 327.16, 16.6], ["M9", 327.16, 22.6],
+  ["M9", 321.16, 110.6], ["M9", 321.16, 116.6], ["M9", 321.16, 122.6], ["M9", 327.16, 110.6], ["M9", 327.16, 116.6], ["M9", 327.16, 122.6],
+  ["M9", 321.16, 210.6], ["M9", 321.16, 216.6], ["M9", 321.16, 222.6], ["M9", 327.16, 210.6], ["M9", 327.16, 216.6], ["M9", 327.16, 222.6],
+  ["M9", 321.16, 310.6], ["M9", 321.16, 316.6], ["M9", 321.16, 322.6], ["M9", 327.16, 310.6], ["M9", 327.16, 316.6], ["M9", 327.16, 322.6],
+  ["M9", 321.16, 410.6], ["M9", 321.16, 416.6], ["M9", 321.16, 422.6], ["M9", 327.16, 410.6], ["M9", 327.16, 416.6], ["M9", 327.16, 422.6],
+  ["M9", 369.16, 60.6], ["M9", 369.16, 66.6], ["M9", 369.16, 72.6], ["M9", 375.16, 60.6], ["M9", 375.16, 66.6], ["M9", 375.16, 72.6],
+  ["M9", 369.16, 160.6], ["M9", 369.16, 166.6], ["M9", 369.16, 172.6], ["M9", 375.16, 160.6], ["M9", 375.16, 166.6], ["M9", 375.16, 172.6],
+  ["M9", 369.16, 260.6], ["M9", 369.16, 266.6], ["M9", 369.16, 272.6], ["M9", 375.16, 260.6], ["M9", 375.16, 266.6], ["M9", 375.16, 272.6],
+  ["M9", 369.16, 360.6], ["M9", 369.16, 366.6], ["M9", 369.16, 372.6], ["M9", 375.16, 360.6], ["M9", 375.16, 366.6], ["M9", 375.16, 372.6],
+  ["M9", 417.16, 10.6], ["M9", 417.16, 16.6], ["M9", 417.16, 22.6], ["M9", 423.16, 10.6], ["M9", 423.16, 16.6], ["M9", 423.16, 22.6], ["M9", 429.16, 10.6], ["M9", 429.16, 16.6], ["M9", 429.16, 22.6],
+  ["M9", 417.16, 110.6], ["M9", 417.16, 116.6], ["M9", 417.16, 122.6], ["M9", 423.16, 110.6], ["M9", 423.16, 116.6], ["M9", 423.16, 122.6], ["M9", 429.16, 110.6], ["M9", 429.16, 116.6], ["M9", 429.16, 122.6],
+  ["M9", 417.16, 210.6], ["M9", 417.16, 216.6], ["M9", 417.16, 222.6], ["M9", 423.16, 210.6], ["M9", 423.16, 216.6], ["M9", 423.16, 222.6], ["M9", 429.16, 210.6], ["M9", 429.16, 216.6], ["M9", 429.16, 222.6],
+  ["M9", 417.16, 310.6], ["M9", 417.16, 316.6], ["M9", 417.16, 322.6], ["M9", 423.16, 310.6], ["M9", 423.16, 316.6], ["M9", 423.16, 322.6], ["M9", 429.16, 310.6], ["M9", 429.16, 316.6], ["M9", 429.16, 322.6],
+  ["M9", 417.16, 410.6], ["M9", 417.16, 416.6], ["M9", 417.16, 422.6], ["M9", 423.16, 410.6], ["M9", 423.16, 416.6], ["M9", 423.16, 422.6], ["M9", 429.16, 410.6], ["M9", 429.16, 416.6], ["M9", 429.16, 422.6],
+  ["M9", 471.16, 60.6], ["M9", 471.16, 66.6], ["M9", 471.16, 72.6], ["M9", 477.16, 60.6], ["M9", 477.16, 66.6], ["M9", 477.16, 72.6],
+  ["M9", 471.16, 160.6], ["M9", 471.16, 166.6], ["M9", 471.16, 172.6], ["M9", 477.16, 160.6], ["M9", 477.16, 166.6], ["M9", 477.16, 172.6],
+  ["M9", 471.16, 260.6], ["M9", 471.16, 266.6], ["M9", 471.16, 272.6], ["M9", 477.16, 260.6], ["M9", 477.16, 266.6], ["M9", 477.16, 272.6],
+  ["M9", 471.16, 360.6], ["M9", 471.16, 366.6], ["M9", 471.16, 372.6], ["M9", 477.16, 360.6], ["M9", 477.16, 366.6], ["M9", 477.16, 372.6],
+  ["M9", 519.16, 10.6], ["M9", 519.16, 16.6], ["M9", 519.16, 22.6], ["M9", 525.16, 10.6], ["M9", 525.16, 16.6], ["M9", 525.16, 22.6],
+  ["M9", 519.16, 110.6], ["M9", 519.16, 116.6], ["M9", 519.16, 122.6], ["M9", 525.16, 110.6], ["M9", 525.16, 116.6], ["M9", 525.16, 122.6],
+  ["M9", 519.16, 210.6], ["M9", 519.16, 216.6], ["M9", 519.16, 222.6], ["M9", 525.16, 210.6], ["M9", 525.16, 216.6], ["M9", 525.16, 222.6],
+  ["M9", 519.16, 310.6], ["M9", 519.16, 316.6], ["M9", 519.16, 322.6], ["M9", 525.16, 310.6], ["M9", 525.16, 316.6], ["M9", 525.16, 322.6],
+  ["M9", 519.16, 410.6], ["M9", 519.16, 416.6], ["M9", 519.16, 422.6], ["M9", 525.16, 410.6], ["M9", 525.16, 416.6], ["M9", 525.16, 422.6],
+  ["M9", 567.16, 60.6], ["M9", 567.16, 66.6], ["M9", 567.16, 72.6], ["M9", 573.16, 60.6], ["M9", 573.16, 66.6], ["M9", 573.16, 72.6], ["M9", 579.16, 60.6], ["M9", 579.16, 66.6], ["M9", 579.16, 72.6],
+  ["M9", 567.16, 160.6], ["M9", 567.16, 166.6], ["M9", 567.16, 172.6], ["M9", 573.16, 160.6], ["M9", 573.16, 166.6], ["M9", 573.16, 172.6], ["M9", 579.16, 160.6], ["M9", 579.16, 166.6], ["M9", 579.16, 172.6],
+  ["M9", 567.16, 260.6], ["M9", 567.16, 266.6], ["M9", 567.16, 272.6], ["M9", 573.16, 260.6], ["M9", 573.16, 266.6], ["M9", 573.16, 272.6], ["M9", 579.16, 260.6], ["M9", 579.16, 266.6], ["M9", 579.16, 272.6],
+  ["M9", 567.16, 360.6], ["M9", 567.16, 366.6], ["M9", 567.16, 372.6], ["M9", 573.16, 360.6], ["M9", 573.16, 366.6], ["M9", 573.16, 372.6], ["M9", 579.16, 360.6], ["M9", 579.16, 366.6], ["M9", 579.16, 372.6],
+  ["M9", 621.16, 10.6], ["M9", 621.16, 16.6], ["M9", 621.16, 22.6], ["M9", 627.16, 10.6], ["M9", 627.16, 16.6], ["M9", 627.16, 22.6],
+  ["M9", 621.16, 110.6], ["M9", 621.16, 116.6], ["M9", 621.16, 122.6], ["M9", 627.16, 110.6], ["M9", 627.16, 116.6], ["M9", 627.16, 122.6],
+  ["M9", 621.16, 210.6], ["M9", 621.16, 216.6], ["M9", 621.16, 222.6], ["M9", 627.16, 210.6], ["M9", 627.16, 216.6], ["M9", 627.16, 222.6],
+  ["M9", 621.16, 310.6], ["M9", 621.16, 316.6], ["M9", 621.16, 322.6], ["M9", 627.16, 310.6], ["M9", 627.16, 316.6], ["M9", 627.16, 322.6],
+  ["M9", 621.16, 410.6], ["M9", 621.16, 416.6], ["M9", 621.16, 422.6], ["M9", 627.16, 410.6], ["M9", 627.16, 416.6], ["M9", 627.16, 422.6],
+  ["M9", 669.16, 60.6], ["M9", 669.16, 66.6], ["M9", 669.16, 72.6], ["M9", 675.16, 60.6], ["M9", 675.16, 66.6], ["M9", 675.16, 72.6],
+  ["M9", 669.16, 160.6], ["M9", 669.16, 166.6], ["M9", 669.16, 172.6], ["M9", 675.16, 160.6], ["M9", 675.16, 166.6], ["M9", 675.16, 172.6],
+  ["M9", 669.16, 260.6], ["M9", 669.16, 266.6], ["M9", 669.16, 272.6], ["M9", 675.16, 260.6], ["M9", 675.16, 266.6], ["M9", 675.16, 272.6],
+  ["M9", 669.16, 360.6], ["M9", 669.16, 366.6], ["M9", 669.16, 372.6], ["M9", 675.16, 360.6], ["M9", 675.16, 366.6], ["M9", 675.16, 372.6],
 ]

@@ -17,12 +17,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 straps over the whole block, landing on the band's M6 and the lanes' M6 pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 spreads each bump's current between its M9 columns
+# M8 spreads each bump's current across the M9 straps
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
-# One M9 strap under each bump column: columns 50 um apart from TOP_BUMP_X0,
-# VDD and VSS in turn, so each rail's columns are 100 um apart
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {$::env(TOP_BUMP_X0) - 0.8 - 2.16}]
+# M9 over the whole block in straps of VDD and VSS in turn, 3 um apart, so
+# that each 16 um bump pad lands on straps of its own rail wherever it
+# stands. Straps stay under 1.805 um, above which the rules ask for two cuts
+# from below, and the deck bars M9 wider than 2 um.
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

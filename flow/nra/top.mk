@@ -255,3 +255,29 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb $(TOP_HOOKS)/eco.
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Grid ECO: the power grid built again on the last timing ECO's layout, with
+# the straps and bumps of the grid script. Below M8 it must come back exactly
+# as it was, since the signal wires were routed around it.
+#   make top-grid TOP_GRID_FROM=eco3
+TOP_GRID_FROM ?= eco3
+TOP_GRID_VARIANT ?= final
+TOP_GRID_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_FROM)
+TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
+TOP_GRID_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_GRID_VARIANT)
+
+.PHONY: top-grid
+top-grid: $(TOP_GRID_RESULTS)/6_final.gds
+
+$(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/grid_eco.tcl $(TOP_HOOKS)/pdn.tcl
+	mkdir -p $(TOP_GRID_RESULTS) $(TOP_GRID_LOGS) $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_GRID_VARIANT)
+	cp $(TOP_GRID_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
+	FLOW_ODB=$(TOP_GRID_SOURCE)/6_final.odb FLOW_GRID_ODB=$@ FLOW_TOP_SIGNAL_LAYER=M7 \
+	PDN_TCL=$(TOP_HOOKS)/pdn.tcl \
+	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/grid_eco.tcl 2>&1 | tee $(TOP_GRID_LOGS)/6_0_grid.log; \
+	test -f $@
+
+$(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_GRID_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
