@@ -281,3 +281,28 @@ $(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/gr
 $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_GRID_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, ECOs included, then sign-off and
+# the project's own checks. Each timing ECO round reads the wires and port
+# budgets of a slack run on the round before. Outside CI: about eight hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane-route
+	$(MAKE) --no-print-directory lane-eco
+	$(MAKE) --no-print-directory lane-views
+	signoff run signoff/$(LANE).toml -j 6 --out build/signoff/$(LANE)
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-slack TOP_SLACK_OUT=build/signoff/$(TOP)_slack
+	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=base TOP_ECO_VARIANT=eco TOP_SLACK_OUT=build/signoff/$(TOP)_slack
+	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco_slack -D variant=eco
+	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 \
+	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco_slack TOP_ECO_PORTS=1
+	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco2_slack -D variant=eco2
+	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 \
+	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco2_slack TOP_ECO_PORTS=1 \
+	  TOP_ECO_TEST_BUFFER=BUFx4f_ASAP7_75t_SL TOP_ECO_SWAP_MARGIN=30 TOP_ECO_TDO_DELAYS=3
+	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco3
+	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory checks
