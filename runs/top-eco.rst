@@ -81,3 +81,52 @@ reroute of 9,880 nets closed with no violations. A slack run on it gave setup
 -4.3 ps at SS on one end (``s_axis_tready``'s register) and hold -25.2 ps on
 ``tdo`` in shift mode: the round's slew repair resized the ``tdo`` delay cells.
 The whole sign-off run on this layout is ``top-signoff-first.rst``.
+
+Third round
+-----------
+
+The router's timing saw none of the three misses that remained. It reads no
+derate, so sign-off's 5% reads as slack there (+24.9 ps on the path that
+sign-off timed at -4.3 ps); it read 176 ps of slew where sign-off read 332 ps
+at the clock gate of line stage 3; and the flow's functional constraints time
+``tdo`` against the TAP's own clock, not against the core tree as shift and
+capture mode do. The third round (``make top-eco TOP_ECO_FROM=eco2
+TOP_ECO_VARIANT=eco3 ...``, settings as ``make signoff`` lists them) reads the
+second round's whole run and adds three edits ahead of the usual repairs:
+
+* a ``BUFx4f`` on each lane's ``test_mode`` pin and the clock gates of its bus
+  and line stages, at their centre below the pin channel (six loads each);
+* SLVT for the 12 cells on the setup paths within 30 ps;
+* three HB4xp67 delay cells ahead of ``tdo``'s port buffer, kept from repair
+  by ``dont_touch``.
+
+As in the second round, the 7,535 hold buffers after the stream inputs were
+taken out and hold repair then inserted 7,550; 9,918 nets were rerouted in 16
+minutes with no violations. Slack and electrical on it (``signoff run signoff/nra.toml --only
+slack,electrical -D variant=eco3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second round
+     - Third round
+   * - setup, func, SS
+     - -4.3 ps, one end
+     - -3.7 ps, one end (``u_ingress.s_axis_tready``); next +3.0 ps
+   * - hold, func, worst
+     - +15.8 ps (FF)
+     - +15.8 ps (FF)
+   * - ``tdo`` output hold, shift, SS / TT / FF
+     - -25.2 / -39.2 / -55.9 ps
+     - +193.1 / +107.6 / +52.4 ps
+   * - slews over 0.32 ns
+     - 3 pins on ``test_mode``
+     - none (worst 0.317 ns, at a rebuffer's input)
+
+The setup miss moved to ``s_axis_tdest[0]``: hold repair, which saw the
+swapped cells of the ``s_axis_tdest[1]`` path as too fast for a short path
+into the same AND-OR gate, put two hold buffers on that gate's other input,
+which the ``s_axis_tdest[0]`` path also crosses. The register's D pin carries
+four hold buffers in all. This path stays open; a fix would take the hold
+delay off the shared gates, onto the short branches alone.

@@ -175,9 +175,11 @@ top-route: $(TOP_RESULTS)/6_final.gds
 # Layout picture and routing demand map of a saved step; the map needs the
 # global route's guides
 TOP_STEP ?= 5_1_grt
+TOP_IMAGE_VARIANT ?= base
 
 top-image: $(TOP_HOOKS)/save_images.tcl $(TOP_HOOKS)/congestion_map.py
-	FLOW_DEF=$(TOP_RESULTS)/$(TOP_STEP).def FLOW_IMAGE=$(TOP_BUILD)/$(TOP)_$(TOP_STEP).png FLOW_LEFS="$(TOP_LEFS)" \
+	FLOW_DEF=$(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_IMAGE_VARIANT)/$(TOP_STEP).def \
+	FLOW_IMAGE=$(TOP_BUILD)/$(TOP)_$(TOP_IMAGE_VARIANT)_$(TOP_STEP).png FLOW_LEFS="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash $(TOP_HOOKS)/save_images.tcl
 	$(if $(filter 5_%,$(TOP_STEP)),python3 $(TOP_HOOKS)/congestion_map.py $(TOP_RESULTS)/$(TOP_STEP).def \
 	  $(TOP_RESULTS)/route.guide $(TOP_BUILD)/$(TOP)_$(TOP_STEP)_demand.png $(TOP_LEFS))
