@@ -118,19 +118,25 @@ Hand-off views
    * - SDC
      - one file per mode, ``func``, ``shift`` and ``capture``
 
-``make views`` builds every level from the checkout to GDS and writes these
-files to ``build/views/``. The SRAM timing and power in the views rest on
+``make signoff`` builds every level from the checkout to GDS and runs both
+sign-off runs, and ``make views`` then writes these files to ``build/views/``:
+GDS, netlist, LEF and SPEF of each level, the top's Liberty at SS and FF and
+the lane's at SS, TT and FF, and each mode's constraints as sign-off applied
+them. The SRAM timing and power in the views rest on
 typical-only macro models and are estimates. None of the views is kept in the
 repository.
 
 Power
 -----
 
-VDD and VSS bumps sit on a 50 um grid over the whole block, in alternating
-columns, so each rail's bumps are 100 um apart across and 50 um apart along a
-column. An M9 strap runs under each column. On the first outline this gives ten
-columns of six bumps, 30 for each rail. The block routes signals up to M7 and
-leaves M8 and M9 to power, so nothing of yours may cross it on those layers.
+VDD and VSS bumps sit on a 50 um grid over the whole block, alternating along
+each column and across each row, so every column carries both rails. Columns
+stand at x = 22.3 + 50i um and rows at y = 16.6 + 50j um, and the bump at
+column i and row j is VSS where i + j is even: 14 columns of nine bumps, 63 for
+each rail. M9 covers the block in 1.8 um straps of VDD and VSS in turn, 3 um
+apart, and a bump's 16 um pad lands on the straps of its own rail under it.
+The block routes signals up to M7 and leaves M8 and M9 to power, so nothing of
+yours may cross it on those layers.
 Static IR drop inside the block is held to 2.4% of the supply at the power
 virus, which leaves 3% at 1.25 times that power. The SRAMs alone are estimated
 at 118 mW.

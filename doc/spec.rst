@@ -576,11 +576,11 @@ Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. The lane grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
 are its supply pins. M5 straps also run over each SRAM's M4 supply pins. The top
 adds M7 straps that land on the lanes' M6 pins, then M8 and M9. VDD and VSS bumps
-lie on a 50 um grid over the whole block in alternating columns, so each rail's
-bumps are 100 um apart across and 50 um apart along a column. A strap on M9 runs
-under each column, and sign-off feeds each bump at points on its strap within a
-16 um landing. On the first outline that gives ten columns of six bumps, 30 for
-each rail.
+lie on a 50 um grid over the whole block and alternate along each column and
+across each row, so every column carries both rails. M9 covers the block in 1.8 um
+straps of the two rails in turn, 3 um apart, and M8 runs across them. Sign-off
+feeds each bump at points on the straps of its rail under its 16 um pad. On
+this outline that gives 14 columns of nine bumps, 63 for each rail.
 
 The limit is 3% per rail at 1.25 times virus power. Static drop is linear in
 current, so at virus power, where sign-off analyses it, the limit is

@@ -308,3 +308,48 @@ signoff:
 	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco3
 	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks
+
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels, from the final layouts and the extracted
+# wires of the two whole sign-off runs, which make signoff leaves. The top's
+# timing view is written one corner a session, like the lane's, from the
+# flow's final constraints without their driving cells.
+HANDOFF := build/views
+HANDOFF_TOP := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
+HANDOFF_LANE := $(LANE_BUILD)/results/asap7/$(LANE)/eco
+HANDOFF_LIBS_slow := $(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)
+HANDOFF_LIBS_fast := $(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)
+HANDOFF_SPEF_slow := SS
+HANDOFF_SPEF_fast := FF
+
+# $(1) corner
+define top_view
+VIEW_ODB=$(HANDOFF_TOP)/6_final.odb VIEW_CORNER=$(1) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" \
+	  VIEW_SDC=$(HANDOFF)/$(TOP)_views.sdc VIEW_SPEF=build/signoff/$(TOP)/parasitics/$(HANDOFF_SPEF_$(1)).spef \
+	  VIEW_LIB=$(HANDOFF)/$(TOP)_$(1).lib VIEW_LEF=$(if $(filter slow,$(1)),$(HANDOFF)/$(TOP).lef) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/top_views.tcl > $(HANDOFF)/$(TOP)_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(TOP)_$(1).log; exit 1; }
+	grep '^views:' $(HANDOFF)/$(TOP)_$(1).log
+endef
+
+.PHONY: views
+views:
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(HANDOFF_TOP)/6_1_fill.sdc > $(HANDOFF)/$(TOP)_views.sdc
+	$(call top_view,slow)
+	$(call top_view,fast)
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(HANDOFF_LANE)/6_final.gds $(HANDOFF)/$(LANE).gds
+	cp $(HANDOFF_LANE)/6_final.v $(HANDOFF)/$(LANE).v
+	cp $(LANE_VIEW_LEF) $(HANDOFF)/$(LANE).lef
+	cp $(foreach corner,$(LANE_VIEW_CORNERS),$(call lane_view_lib,$(corner))) $(HANDOFF)/
+	for corner in SS TT FF; do \
+	  cp build/signoff/$(TOP)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; \
+	  cp build/signoff/$(LANE)/parasitics/$$corner.spef $(HANDOFF)/$(LANE)_$$corner.spef; \
+	done
+	for mode in func shift capture; do \
+	  cp build/signoff/$(TOP)/timing/$$mode/SS/effective.sdc $(HANDOFF)/$(TOP)_$$mode.sdc; \
+	  cp build/signoff/$(LANE)/timing/$$mode/SS/effective.sdc $(HANDOFF)/$(LANE)_$$mode.sdc; \
+	done
+	@echo "views: hand-off views in $(HANDOFF)"
