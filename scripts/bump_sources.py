@@ -22,6 +22,7 @@ parser.add_argument("--columns", type=int, default=14)
 parser.add_argument("--rows", type=int, default=9)
 parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0, help="bump pad width (um)")
+parser.add_argument("--pad-points", type=int, default=3, help="feed points along a strap under a pad")
 parser.add_argument("--strap-width", type=float, default=1.8)
 parser.add_argument("--strap-pitch", type=float, default=6.0, help="pitch of each rail's M9 straps (um)")
 # The grid script's first straps, as the grid ECO lays them
@@ -29,8 +30,10 @@ parser.add_argument("--vss-strap", type=float, default=3.16, help="centre of the
 parser.add_argument("--vdd-strap", type=float, default=6.16, help="centre of the first VDD strap (um)")
 args = parser.parse_args()
 
-# Points along a pad, and each rail's straps wholly under a pad at x
-along = (-6.0, 0.0, 6.0)
+# Points along a pad, spread evenly over its middle (2 um short of each end),
+# and each rail's straps wholly under a pad at x
+span = args.pad - 4.0
+along = [round(-span / 2 + k * span / (args.pad_points - 1), 3) for k in range(args.pad_points)]
 
 
 def straps(net, x):

@@ -46,20 +46,33 @@ set new [dict create]
 foreach shape $after { dict set new $shape 1 }
 set lost [lmap shape $before { expr {[dict exists $new $shape] ? [continue] : $shape} }]
 set added [lmap shape $after { expr {[dict exists $old $shape] ? [continue] : $shape} }]
-# A strap may end shorter where the new straps above it end: pair each new
-# shape with a gone one of its net and layer that holds it. Anything else,
-# a shape that grew, moved or went, fails.
+# A strap may end elsewhere where the new straps above it end: pair each new
+# shape with a gone one of its net and layer that holds it, or that it holds
+# with each end moved by at most FLOW_GRID_GROWTH um. The router's checker in
+# sign-off then judges the longer ends against the signal wires. Anything
+# else, a shape that moved, went or grew further, fails.
+set growth [expr {[info exists ::env(FLOW_GRID_GROWTH)] ? round($::env(FLOW_GRID_GROWTH) * 1000) : 0}]
 set trimmed 0
+set grown 0
 set unpaired {}
 foreach shape $added {
   lassign $shape net layer x0 y0 x1 y1
   set match -1
+  set longer 0
   set index 0
   foreach old_shape $lost {
     lassign $old_shape old_net old_layer a0 b0 a1 b1
-    if {$old_net eq $net && $old_layer eq $layer && $x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
-      set match $index
-      break
+    if {$old_net eq $net && $old_layer eq $layer} {
+      if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
+        set match $index
+        break
+      }
+      if {![string match */via $layer] && $x0 <= $a0 && $y0 <= $b0 && $x1 >= $a1 && $y1 >= $b1
+          && $a0 - $x0 <= $growth && $b0 - $y0 <= $growth && $x1 - $a1 <= $growth && $y1 - $b1 <= $growth} {
+        set match $index
+        set longer 1
+        break
+      }
     }
     incr index
   }
@@ -67,17 +80,17 @@ foreach shape $added {
     lappend unpaired $shape
   } else {
     set lost [lreplace $lost $match $match]
-    incr trimmed
+    if {$longer} { incr grown } else { incr trimmed }
   }
 }
-puts "grid: $trimmed supply shapes trimmed below $::env(FLOW_TOP_SIGNAL_LAYER)"
+puts "grid: $trimmed supply shapes trimmed and $grown lengthened below $::env(FLOW_TOP_SIGNAL_LAYER)"
 if {[llength $lost] || [llength $unpaired]} {
   foreach shape [lrange $lost 0 9] { puts "grid: gone $shape" }
   foreach shape [lrange $unpaired 0 9] { puts "grid: new $shape" }
   write_db [file rootname $::env(FLOW_GRID_ODB)]-failed.odb
   utl::error FLW 913 "the rebuilt grid differs below its top straps: [llength $lost] shapes gone, [llength $unpaired] new"
 }
-puts "grid: the grid below $::env(FLOW_TOP_SIGNAL_LAYER) is unchanged"
+puts "grid: the grid below $::env(FLOW_TOP_SIGNAL_LAYER) is unchanged but for [expr {$trimmed + $grown}] strap ends"
 
 # Count the new straps and cuts above, by rail
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
