@@ -136,3 +136,33 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``checks-second.rst``
+   * - top after its third timing ECO, slack run
+     - nra
+     - GDS, slack and electrical
+     - -3.7 (SS, extracted)
+     - -0.004
+     - +15.8 (FF); ``tdo`` +52.4 (shift, FF)
+     - 0
+     - 0 (router)
+     - 301,592 die
+     - ``top-eco.rst``
+   * - top after its grid ECO, whole sign-off
+     - nra
+     - GDS, sign-off
+     - -0.4 (SS, extracted)
+     - -0.0004
+     - +15.8 (FF); ``tdo`` +54.1 (shift, FF)
+     - 0
+     - VERDICT_DRC
+     - 301,592 die
+     - ``top-signoff-second.rst``, ``top-grid.rst``
+   * - own checks on the final layouts
+     - both
+     - checks
+     - -6.3 (flat, SS)
+     - -0.006
+     - +5.2 (flat, FF)
+     -
+     -
+     -
+     - ``checks-third.rst``

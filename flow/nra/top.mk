@@ -287,7 +287,7 @@ $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, ECOs included, then sign-off and
 # the project's own checks. Each timing ECO round reads the wires and port
-# budgets of a slack run on the round before. Outside CI: about eight hours.
+# budgets of a slack run on the round before. Outside CI: ten hours or more.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lane-route
