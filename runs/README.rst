@@ -153,7 +153,7 @@ Each run that decided something has a record beside this table.
      - -0.0004
      - +15.8 (FF); ``tdo`` +54.1 (shift, FF)
      - 0
-     - VERDICT_DRC
+     - 0 (router check); deck clean
      - 301,592 die
      - ``top-signoff-second.rst``, ``top-grid.rst``
    * - own checks on the final layouts

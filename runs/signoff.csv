@@ -1,4 +1,26 @@
 name,figure,value
+nra,bench_cycles,2696
+nra,bench_pairs_per_cycle,30.12
+nra,bench_pairs_per_cycle_after_stall,32.12
+nra,bench_short_lists_pairs_per_cycle,9.19
+nra,bench_sustained_end_ns,1463
+nra,bench_sustained_start_ns,47
+nra,bench_virus_end_ns,2352
+nra,bench_virus_pairs_per_cycle,30.85
+nra,bench_virus_start_ns,47
+nra,cell_area_um2,12840.3
+nra,core_area_um2,296734
+nra,die_area_um2,301592
+nra,excepted_endpoints,162
+nra,exceptions,15
+nra,hold_slack_ns,0.015835
+nra,max_delays_ns,10.889
+nra,period_ns,0.889
+nra,power_mw,393.314
+nra,setup_slack_ns,-0.000351
+nra,synth_cells,39787
+nra,timed_endpoints,160332
+nra,wire_length_um,2.86097e+06
 nra_lane,bench_cycles,2696
 nra_lane,bench_pairs_per_cycle,30.12
 nra_lane,bench_pairs_per_cycle_after_stall,32.12
