@@ -48,33 +48,46 @@ had counted no lane power (107 mW in all), because the lane's run had not
 recorded its figure when the top's power check read it. So the lanes appear
 in the second run only.
 
+To compare at the same power, the old grid was analysed again with the lanes
+counted (``signoff run --only ir`` with the configuration of commit 944bc6b,
+variant ``eco2``, 394 mW).
+
 .. list-table::
    :header-rows: 1
 
    * - Worst drop at virus power
-     - First run (old grid, lanes at 0 mW)
-     - Second run (new grid, lanes at 71.6 mW)
+     - Old grid, lanes at 0 mW (first run)
+     - Old grid, lanes at 71.6 mW
+     - New grid, lanes at 71.6 mW (second run)
    * - VDD, whole net
      - 2.83% (19.8 mV, descriptor SRAM)
+     - 3.95% (27.6 mV, lane 3)
      - 2.18% (15.2 mV, lane 0)
    * - VSS, whole net
      - 4.16% (29.1 mV, egress bank 3)
+     - 4.16% (29.1 mV, egress bank 3)
      - 2.43% (17.0 mV, lane 1)
    * - VDD, the top's cells
-     - 16.9 mV (southwest corner)
+     - 16.9 mV
+     - 17.0 mV
      - 8.1 mV (1.16%)
    * - VSS, the top's cells
-     - 26.8 mV (southeast corner)
+     - 26.8 mV
+     - 26.8 mV
      - 9.0 mV (1.28%)
-   * - VDD, SRAMs
-     - 19.8 mV (descriptor table)
-     - 11.2 mV (1.60%, descriptor table)
-   * - VSS, SRAMs
-     - 29.1 mV (egress bank 3)
-     - 8.8 mV (1.25%, egress bank 3)
+   * - lanes, VDD / VSS
+     - 0.4 / 0.4 mV
+     - 27.6 / 28.4 mV
+     - 15.2 / 17.0 mV
+   * - SRAMs, VDD / VSS
+     - 19.8 / 29.1 mV
+     - 19.8 / 29.1 mV
+     - 11.2 / 8.8 mV
 
 The maps (``nra_ir_vdd_after.png``, ``nra_ir_vss_after.png``, red at 1.5%,
-beside the first run's ``nra_ir_vdd.png`` and ``nra_ir_vss.png``) show the
+beside ``nra_ir_vdd_before.png`` and ``nra_ir_vss_before.png`` of the old grid
+with the lanes counted, and the first run's ``nra_ir_vdd.png`` and
+``nra_ir_vss.png``) show the
 top's own area under the limit everywhere. Each lane is one instance to the
 solver, drawn as one point at its centre; its 102 mA enters through its M6
 pins, and the drop to it is what remains over the limit, with the descriptor
