@@ -44,9 +44,9 @@ Result
 
 The whole sign-off run on the new layout (``top-signoff-second.rst``)
 counts each lane at the 71.6 mW of its own run, 393 mW in all. The first run
-had counted no lane power (107 mW in all), because the lane's run had not
-recorded its figure when the top's power check read it. So the lanes appear
-in the second run only.
+had counted no lane power (107 mW in all), most likely because the lane's
+second run had not yet recorded its figure when the top's power check read
+it; this was not traced further.
 
 To compare at the same power, the old grid was analysed again with the lanes
 counted (``signoff run --only ir`` with the configuration of commit 944bc6b,
