@@ -213,8 +213,8 @@ write into the stored word and drive X on the read data whenever ``ce_in`` is
 low, so March C- would fail on all twelve of them and a reused word would be
 corrupted. The project therefore keeps its own behavioural model of all four in
 ``models/``, and the sign-off configuration names it in each macro entry. The
-models can make bit 0 of word 3 read as 1 in every copy of one macro type, which
-the BIST fault run uses.
+models can make bit 0 of word 3 read as 1 in copies chosen by instance path,
+which the BIST fault run uses.
 
 All four Liberty views are typical only (0.70 V, 25 C). Timing applies a 10%
 derate to these instances at the slow and fast corners. Every figure that rests

@@ -11,13 +11,16 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
+  // instance path, matched against the planted faults
+  string path = $sformatf("%m");
+
   // write, or read the old word; rd_out holds while ce_in is low
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end else begin
-        rd_out <= mem[addr_in] | sram_fault_pkg::stuck_mask("fakeram7_64x256", addr_in);
+        rd_out <= mem[addr_in] | sram_fault_pkg::stuck_mask(path, addr_in);
       end
     end
   end

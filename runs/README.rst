@@ -166,3 +166,13 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``checks-third.rst``
+   * - BIST and TAP on the final netlists
+     - both
+     - netlist simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bist-netlist.rst``

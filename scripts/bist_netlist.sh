@@ -31,7 +31,7 @@ for design in lane top; do
     echo "bist: +test=$run on the $design netlist, log in $log"
     $SIM nra_tb "$folder/files.f" "+test=$run" "+period_ns=$BIST_PERIOD_NS" > "$log" 2>&1
     status=$?
-    grep -E '^(bist|tap|MISS|FIGURE cycles)' "$log" | head -20
+    grep -E '^(test|bist|tap|MISS|FIGURE cycles)' "$log" | head -30
 
     # A run passes on exit 0 with BENCH PASS as its last bench line
     last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)

@@ -16,15 +16,12 @@ module nra_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_UNLISTED = 4'b0110;
 
+  // longest time a BIST run may hold the ingress closed, in clk cycles
+  localparam longint BIST_CLOSED_MAX = 2600;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SPARSE = 2;
-
-  // fail bits of MBIST_STATUS, bit 0 being done: descriptors, egress banks, then six a lane
-  localparam logic [29:0] FAIL_DESCRIPTORS = 30'h0000_0002;
-  localparam logic [29:0] FAIL_EGRESS = 30'h0000_003C;
-  localparam logic [29:0] FAIL_TILES = 30'h030C_30C0;
-  localparam logic [29:0] FAIL_STAGING = 30'h3CF3_CF00;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -583,12 +580,37 @@ module nra_tb;
     status = value[29:0];
   endtask
 
+  // Macro behind each fail bit of MBIST_STATUS, counted from bit 1
+  function automatic string fail_bit_macro(input int position);
+    string roles[6] = '{"u_front.u_tile0", "u_front.u_tile1", "u_front.u_dense0", "u_front.u_dense1",
+                        "u_back.u_stage0", "u_back.u_stage1"};
+    if (position == 1) return "u_desc.u_macro";
+    if (position <= 5) return $sformatf("u_queue%0d.u_macro", position - 2);
+    return $sformatf("u_lane%0d.%s.u_macro", (position - 6) / 6, roles[(position - 6) % 6]);
+  endfunction
+
+  // Cycles in which the ingress stayed closed for the last run
+  longint bist_closed_from = -1;
+  longint bist_closed_to = -1;
+
+  task automatic time_closed_ingress();
+    bist_closed_from = -1;
+    bist_closed_to = -1;
+    do @(posedge clk); while (s_axis_tready !== 1'b0);
+    bist_closed_from = cycle;
+    do @(posedge clk); while (s_axis_tready !== 1'b1);
+    bist_closed_to = cycle;
+  endtask
+
   // Raise the BIST start bit from 0 to 1, optionally with reserved beats offered meanwhile
   task automatic start_bist(input int reserved = 0);
     logic [63:0] value;
     descriptor_lost = '1;
     tap_instruction(IR_MBIST_CTRL);
     tap_shift(1'b0, 1, 64'h0, value);
+    fork
+      time_closed_ingress();
+    join_none
     repeat (reserved) begin
       stimulus.queue.push_back(beat_maker::empty_beat(stimulus.rng, 1, 3'(stimulus.rng.range(5, 7)),
                                                       stimulus.rng.range(0, 3)));
@@ -615,6 +637,7 @@ module nra_tb;
   task automatic finish_bist(input string label, input logic [29:0] expected_fails, input longint started);
     logic [29:0] status;
     int polls;
+    longint closed;
     polls = 0;
     tap_instruction(IR_MBIST_STATUS);
     do begin
@@ -627,6 +650,13 @@ module nra_tb;
     check({status[29:1], 1'b0} == expected_fails,
           $sformatf("%s: fail bits 0x%08h, expected 0x%08h", label, status[29:1], expected_fails[29:1]));
     $display("bist %s: done seen at cycle %0d (started at %0d), status 0x%08h", label, cycle, started, status);
+
+    // March C- passes ten times over a 256-word macro at one operation a cycle
+    closed = bist_closed_to - bist_closed_from;
+    check(bist_closed_to >= 0, $sformatf("%s: ingress not open again after the run", label));
+    check(closed >= 2560 && closed <= BIST_CLOSED_MAX,
+          $sformatf("%s: ingress closed for %0d cycles, not 2560 to %0d", label, closed, BIST_CLOSED_MAX));
+    $display("bist %s: ingress closed for %0d cycles, %0d to %0d", label, closed, bist_closed_from, bist_closed_to);
   endtask
 
   task automatic run_bist(input string label, input logic [29:0] expected_fails, input int reserved = 0);
@@ -1125,16 +1155,30 @@ module nra_tb;
   endtask
 
   task automatic test_bist_fault();
-    string macros[$];
-    logic [29:0] masks[$];
-    macros = '{"fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeram7_128x64"};
-    masks = '{FAIL_STAGING, FAIL_TILES, FAIL_EGRESS, FAIL_DESCRIPTORS};
+    logic [29:0] expected;
     read_idcode("after trst_n");
-    foreach (macros[i]) begin
-      sram_fault_pkg::stuck_macro = macros[i];
-      run_bist(macros[i], masks[i]);
+
+    // one macro alone, lane 2's second dense staging bank
+    sram_fault_pkg::stuck_copies = '{fail_bit_macro(21)};
+    $display("bist fault: planted in %s alone, fail bit 21", fail_bit_macro(21));
+    run_bist("one macro", 30'(1) << 21);
+
+    // Plant faults in the macros whose fail bit number has bit k set. Over the
+    // five runs every fail bit must then read back its own number.
+    for (int k = 0; k < 5; k++) begin
+      sram_fault_pkg::stuck_copies.delete();
+      expected = '0;
+      for (int position = 1; position <= 29; position++) begin
+        if (position[k]) begin
+          sram_fault_pkg::stuck_copies.push_back(fail_bit_macro(position));
+          expected[position] = 1'b1;
+        end
+      end
+      $display("bist fault: planted in %0d macros, each whose fail bit number has bit %0d set",
+               sram_fault_pkg::stuck_copies.size(), k);
+      run_bist($sformatf("number bit %0d", k), expected);
     end
-    sram_fault_pkg::stuck_macro = "";
+    sram_fault_pkg::stuck_copies.delete();
   endtask
 
   task automatic test_tap_reset();
