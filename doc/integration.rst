@@ -1,101 +1,348 @@
 Integration notes
 =================
 
-The nested record assembler (``nra``) is a hard block of about 490 x 306 um in
-ASAP7 on the first outline, with 29 SRAM macros inside. It takes levels and
-dense values from the decompressors on its west edge and sends finished lines to
-the network-on-chip bridge from its east edge. Eight copies sit on each die. The
-behaviour at every port is specified in Interface, and the sizes and budgets
-below are derived in the specification.
+The nested record assembler (``nra``) is a hard block of 694.656 x 434.16 um
+(301,592 um\ :sup:`2`) in ASAP7 with 29 SRAM macros inside. It takes levels and
+dense values from the decompressors on its west edge and sends finished lines
+to the network-on-chip bridge from its east edge. Eight copies sit on each die.
+The behaviour at every port is specified in Interface, and the sizes and
+budgets below are derived in the specification. Each measured figure names the
+run record under ``runs/`` that it comes from.
 
-Ports and edges
----------------
+The block is not signed off yet. The open items at the end of this page say
+what is still missing and how far each one is from its limit.
+
+Pins
+----
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only power, so
+nothing of yours may cross the block on those two layers. Every signal pin sits
+on the die edge. Positions below are pin centres in um from the block's
+southwest corner, and the LEF gives each pin's exact shape.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Edge
+     - Layers
      - Ports
-     - Place
-     - Clock
-     - Outside budget
-   * - core clock and reset
-     - ``clk``, ``rst_n``
-     - ``clk`` at the southwest corner
-     - ``clk``
-     - ``rst_n`` is asynchronous
-   * - ingress (AXI4-Stream)
+     - Pins
+     - Span
+   * - west
+     - M4 (670), M6 (490)
      - ``s_axis_*``
-     - west edge
-     - ``clk``
-     - 355 ps, ``s_axis_tready`` included
-   * - egress (AXI4-Stream)
+     - 1,160
+     - y = 77.0 to 174.6 (``s_axis_tkeep`` from 77.0, ``s_axis_tdata`` from
+       97.2); ``s_axis_tlast``, which the block ignores, at y = 2.0
+   * - east
+     - M4 (694), M6 (505)
      - ``m_axis_*``
-     - east edge
-     - ``clk``
-     - 445 ps, ``m_axis_tready`` included
-   * - test access port
-     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - south edge
-     - ``tck``, 20 ns
-     - half the ``tck`` period
-   * - scan and test mode
-     - ``test_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - south edge
-     - ``tck``
-     - half the ``tck`` period
+     - 1,199
+     - y = 90.0 to 222.2
+   * - south
+     - M5
+     - ``clk`` at x = 4.0, ``rst_n`` at x = 20.0
+     - 2
+     -
+   * - south
+     - M5
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``
+     - 6
+     - x = 124.4 to 124.9
+   * - south
+     - M5
+     - ``scan_en`` at x = 440.1; ``scan_in[39:0]``, ``scan_out[39:0]``
+     - 81
+     - x = 15.4 to 589.9; each lane's eight chains under that lane, the top's
+       eight (bits 32 to 39) along the band
 
-The budgets are the delays outside the block, counted from the mean clock
-arrival at the block's registers. Your neighbour on the west must deliver
-``s_axis_*`` within 355 ps of that arrival, and the bridge must capture
-``m_axis_*`` with 445 ps left for its wire and setup. Both interfaces are
-registered inside the block, with no combinational path from port to port, so
-you can add a register slice outside if the wire is longer than planned. The LEF
-gives the pin positions and layers.
+The figures come from the top's final layout (``top-signoff-second.rst``).
 
 Clock
 -----
 
-Bring ``clk`` from the chip's clock spine to the pin at the southwest corner.
-Inside, the clock passes the clock mux and a trunk along the south band, then an
-H to the four lanes. The insertion delay from the pin to the registers is at
-most 595 ps at SS, and skew across the lanes and the top is at most 100 ps. The
-port budgets count from the mean clock arrival at the block's registers, which
-lies one insertion delay after the pin. The block's Liberty times the ports from
-the ``clk`` pin, so that delay is included when you time the block by its views.
-When you plan the neighbours by the budgets, balance their clocks to the
-registers' arrival and not to the pin.
+Bring ``clk`` from the chip's clock spine to its pin at the southwest corner
+(M5, x = 4.0 um on the south edge). Inside, the clock passes the clock mux and
+a buffered trunk along the south band, then an H to the four lanes. The
+specification allows at most 595 ps of insertion delay at SS and 100 ps of skew
+across the lanes and the top.
 
-``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. With ``test_mode`` at
-1 it clocks every core register, so ``test_mode`` must be 0 in normal operation.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - insertion delay, every register
+     - 459.3 to 543.4 ps
+     -
+     -
+     - ``checks-third.rst`` (flat, both netlists)
+   * - skew across partitions
+     - 18.7 ps
+     -
+     -
+     - ``checks-third.rst``
+   * - mean arrival at the 2,424 ``clk`` port registers
+     - 491.1 ps
+     - 383.5 ps
+     - 325.9 ps
+     - ``top-signoff-second.rst``
+   * - skew among those registers (limit 44.45 ps)
+     - 23.2 ps
+     - 20.6 ps
+     - 18.9 ps
+     - ``top-signoff-second.rst``
+   * - mean arrival at the 9 ``tck`` port registers
+     - 235.1 ps
+     - 176.0 ps
+     - 146.5 ps
+     - ``top-signoff-second.rst``
+
+The port budgets below count from the mean clock arrival at the port
+registers, which lies one insertion delay after the pin. The block's Liberty
+times the ports from the ``clk`` pin, so that delay is included when you time
+the block by its views. When you plan the neighbours by the budgets instead,
+balance their clocks to the registers' arrival (491 ps at SS) and not to the
+pin.
+
+``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. With ``test_mode``
+at 1 it clocks every core register, so ``test_mode`` must be 0 in normal
+operation.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the port registers. Both AXI4-Stream interfaces are registered
+inside the block, with no combinational path from port to port, so you can
+add a register slice outside if your wire is longer than planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside budget
+     - Worst slack inside, top's final layout
+   * - ``s_axis_*`` inputs, ``s_axis_tready``
+     - 355 ps
+     - setup -0.4 ps at SS on one end, ``s_axis_tdest[0]`` into the register
+       of ``s_axis_tready``
+   * - ``m_axis_*`` outputs, ``m_axis_tready``
+     - 445 ps
+     - setup +102.2 ps at SS (``m_axis_tdata[660]``), hold +58.6 ps at FF
+       (``m_axis_tdata[38]``)
+   * - test ports, scan ports
+     - 10 ns (half the ``tck`` period)
+     - ``tdo`` hold +54.1 ps at FF, setup +9.49 ns at SS
+       (``scan_out[26]``)
+
+The slack figures come from the top's second whole sign-off run
+(``top-signoff-second.rst``). Your neighbour on the west must deliver
+``s_axis_*`` within 355 ps of the registers' clock, and the bridge must
+capture ``m_axis_*`` with 445 ps left for its wire and setup. ``tdo`` changes
+on the falling edge of ``tck``.
 
 Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the port. The block synchronizes
 both its assertion and its release to ``clk``, so you can drive it from any
-source. The core enters reset a few cycles after ``rst_n`` falls and leaves it a
-few cycles after it rises. While the core is in reset, ``s_axis_tready`` and
-``m_axis_tvalid`` are 0. A core reset drops every column and queued line but
-keeps the descriptors and leaves the test access port alone.
+source, but ``clk`` must run while it is low, because the core's registers
+reset on ``clk`` edges. The core enters reset two to four cycles after
+``rst_n`` falls and leaves it a few cycles after it rises. While the core is
+in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and the first beat
+offered after the release is taken as soon as ``s_axis_tready`` rises. A core
+reset drops every column and queued line, keeps the descriptors, stops a
+memory BIST run and leaves the test access port alone. It is held off while
+``test_mode`` is 1.
 
-``trst_n`` resets the test access port at once, whether ``tck`` runs or not, and
-leaves the core alone. Release it with ``tms`` at 1 or with ``tck`` stopped, so
-the controller stays in Test-Logic-Reset whatever the timing of the release.
-Interface, section "Resets", gives the full behaviour.
+``trst_n`` resets the test access port at once, whether ``tck`` runs or not,
+and leaves the core alone, so a BIST run in progress goes on to its end.
+Release it with ``tms`` at 1 or with ``tck`` stopped, so that the controller
+stays in Test-Logic-Reset whatever the timing of the release. Interface,
+section "Resets", gives the full behaviour.
 
 Producer rules
 --------------
 
 Send each lane's column as START, then its LEVELS and VALUES beats, then END.
 Every LEVELS beat must be followed by all the values that its valid leaves take
-before the next LEVELS beat of that lane, and all of a column's values must come
-before its END. Interleave the lanes' beats as you like, preferably so that each
-lane gets a share in proportion to its work, because a beat for a lane whose
-input queue is full holds ``s_axis_tready`` low for every lane until that lane
-takes data. Under these rules the block never deadlocks, and it reaches its rate
-of up to 32 pairs a cycle while the streams keep pace. Interface, section
-"Producer rules", is the reference.
+before the next LEVELS beat of that lane, and all of a column's values must
+come before its END. Interleave the lanes' beats as you like, preferably so
+that each lane gets a share in proportion to its work, because a beat for a
+lane whose input queue is full holds ``s_axis_tready`` low for every lane until
+that lane takes data. Under these rules the block never deadlocks, and it
+reaches up to 32 pairs a cycle while the streams keep pace (30.12 on the
+sustained workload, ``signoff.csv``). Interface, section "Producer rules", is
+the reference.
+
+Power and bumps
+---------------
+
+VDD and VSS bumps sit on a 50 um grid over the whole block, alternating along
+each column and across each row, so every column carries both rails. Columns
+stand at x = 22.3 + 50i um (i = 0 to 13) and rows at y = 16.6 + 50j um
+(j = 0 to 8), and the bump at column i and row j is VSS where i + j is even.
+That gives 63 bumps for each rail. M9 covers the block in 1.8 um straps of VDD
+and VSS in turn, 3 um apart, and each bump's 16 um pad lands on the straps of
+its own rail under it.
+
+.. note::
+
+   The power and IR figures in this section come from the power virus as it
+   stood for the two whole sign-off runs named in each row. They will change
+   when the virus is run again, and each row must then be replaced with the
+   new run's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at virus power (TT, 0.70 V)
+     - Value
+     - Run
+   * - block power
+     - 393.3 mW
+     - ``top-signoff-second.rst``
+   * - each lane
+     - 71.56 mW (cells 28.5, SRAMs 43.1)
+     - ``lane-signoff-second.rst``
+   * - top's own
+     - 107.1 mW (cells 69.3, SRAMs 37.8)
+     - ``top-signoff-second.rst``
+   * - current in each rail
+     - 562 mA (702 mA at 1.25 times virus power)
+     - from 393.3 mW at 0.70 V
+   * - mean current a bump
+     - 8.9 mA (63 bumps a rail)
+     - from 562 mA
+   * - cell power, virus against the sustained workload
+     - 188.98 mW against 157.85 mW
+     - ``checks-third.rst`` (flat, both netlists)
+
+The SRAM figures rest on typical-only macro models and on the specification's
+per-macro access power, so they are estimates. Leakage is under 1 mW at each
+level. The current of single bumps has not been extracted from the solver's
+files, so plan the package with the mean and the IR maps
+(``runs/nra_ir_vdd_after.png``, ``runs/nra_ir_vss_after.png``).
+
+IR drop
+-------
+
+The specification allows 3% of static drop per rail at 1.25 times virus
+power, from the bump pads to the cells. Static drop is linear in current, so
+at virus power, where sign-off analyses it, the limit is 2.4%. The drops of
+the two levels add along a path from a bump to a lane cell, so the 2.4% is
+shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
+0.9% inside a lane.
+
+.. note::
+
+   Like the power figures above, every drop in this table rests on the
+   present power virus and must be replaced with the figures of the next
+   virus run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop at virus power
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - top, at the lanes' pins
+     - 1.5%
+     - 2.18% (15.2 mV)
+     - 2.43% (17.0 mV)
+     - ``top-grid.rst``
+   * - top's own cells
+     - 1.5%
+     - 1.16% (8.1 mV)
+     - 1.28% (9.0 mV)
+     - ``top-grid.rst``
+   * - inside a lane
+     - 0.9%
+     - 0.483% (3.38 mV)
+     - 0.498% (3.48 mV)
+     - ``lane-signoff-second.rst``
+   * - bump to lane cell, worst sum
+     - 2.4%
+     - 2.66%
+     - 2.93%
+     - sum of the rows above
+   * - the same at 1.25 times virus power
+     - 3%
+     - 3.33%
+     - 3.66%
+     - scaled
+
+Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
+(package, bumps and the chip's own supply network) therefore belongs to the
+chip and is not part of the block's 3%. At present the block leaves you no
+share of its own budget: the sum inside it is over 3% at 1.25 times virus
+power, by 0.33% on VDD and 0.66% on VSS, all of it in the top's drop to the
+lanes. Until this item is closed, any drop that the chip adds ahead of the
+bumps comes on top of a block that is already over its own 3%.
+
+Scan
+----
+
+Scan uses 40 chains at the top's pins. Chains 0 to 31 pass through the lanes,
+eight a lane from lane 0 on, and hold 2,047 or 2,048 flops each. Chains 32 to
+39 belong to the top and hold 2,529 or 2,530 flops (``checks-third.rst``). To
+test the block:
+
+#. Set ``test_mode`` to 1. Every core register is then clocked from ``tck``
+   through the clock mux, and the core reset is held off.
+#. Shift with ``scan_en`` at 1 at up to 50 MHz on ``tck``. A full load takes
+   2,530 cycles, 50.6 us at 20 ns.
+#. Capture with ``scan_en`` at 0 for one ``tck`` cycle, then shift out while
+   the next pattern shifts in.
+#. Return ``test_mode`` and ``scan_en`` to 0 and reset the core with
+   ``rst_n`` before normal operation.
+
+The kit's scan flop has only an inverted output, so a chain may invert from
+``scan_in`` to ``scan_out``. The chains, their order, lengths and polarity
+come with the netlist, where ``scripts/scan_chains.py`` traces them. The
+reset synchronizer, the crossing synchronizers and the TAP's asynchronously
+reset registers are not in any chain.
+
+Test access port and memory BIST
+--------------------------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register
+that captures 0001. Its instructions are IDCODE (0001, reads 0x1A55E001),
+MBIST_CTRL (0010), MBIST_STATUS (0011) and BYPASS (1111), and every other code
+selects the bypass register. Interface, sections "Test access port" and
+"Memory BIST", give the registers in full.
+
+To run the memory BIST over all 29 macros, with ``clk`` running at its full
+rate and no column in progress:
+
+#. Reset the TAP with ``trst_n`` or five ``tck`` cycles with ``tms`` at 1.
+#. Load MBIST_CTRL, shift 0 into its one bit, then shift 1 in a second
+   Shift-DR pass. The rise of the bit starts one run.
+#. Load MBIST_STATUS and shift out its 30 bits until bit 0 (done) reads 1.
+   Bits 29:1 are then the fail bits, and 0 means the macro passed.
+#. Write every descriptor again with CONFIG beats, because the run
+   overwrites all memories.
+
+The run takes March C- over every macro at one operation a ``clk`` cycle and
+holds ``s_axis_tready`` low for 2,569 cycles (2.28 us at 889 ps). Done is
+seen through the TAP about 3,375 cycles (3.0 us) after the start bit is
+written (``bist-netlist.rst``). The fail bits, from bit 1 up, are the
+descriptor table, the egress queue banks 0 to 3, then for each lane from 0 to
+3 its tile buffers 0 and 1, dense staging 0 and 1 and output staging 0 and 1.
+A start bit left at 1 across a core reset starts nothing, so write 0 and then
+1 for the next run.
+
+On the final netlists of both levels, a clean run read status 0x00000001, and
+a fault planted in lane 2's second dense staging bank alone read 0x00200001,
+fail bit 21 and no other. Five more runs planted faults in groups such that
+each fail bit had to read back its own number, and all did
+(``bist-netlist.rst``).
 
 Hand-off views
 --------------
@@ -108,49 +355,59 @@ Hand-off views
    * - GDS
      - the top with the four lanes merged in
    * - LEF
-     - the block's abstract, with its signal pins and its power pins on M9
+     - the block's abstract, with its signal pins and its supply grid
    * - Liberty
-     - one file per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - the top at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), the lane also at TT
    * - netlist
      - the final Verilog netlist of the top and of the lane
    * - SPEF
-     - extracted parasitics of the top and of the lane, with the kit's one RC set
+     - extracted parasitics of the top and of the lane at SS, TT and FF
    * - SDC
      - one file per mode, ``func``, ``shift`` and ``capture``
 
 ``make signoff`` builds every level from the checkout to GDS and runs both
-sign-off runs, and ``make views`` then writes these files to ``build/views/``:
-GDS, netlist, LEF and SPEF of each level, the top's Liberty at SS and FF and
-the lane's at SS, TT and FF, and each mode's constraints as sign-off applied
-them. The SRAM timing and power in the views rest on
-typical-only macro models and are estimates. None of the views is kept in the
-repository.
+sign-off runs, and ``make views`` then writes these files to ``build/views/``.
+The SRAM timing and power in the views rest on typical-only macro models and
+are estimates. None of the views is kept in the repository.
 
-Power
------
+Open items
+----------
 
-VDD and VSS bumps sit on a 50 um grid over the whole block, alternating along
-each column and across each row, so every column carries both rails. Columns
-stand at x = 22.3 + 50i um and rows at y = 16.6 + 50j um, and the bump at
-column i and row j is VSS where i + j is even: 14 columns of nine bumps, 63 for
-each rail. M9 covers the block in 1.8 um straps of VDD and VSS in turn, 3 um
-apart, and a bump's 16 um pad lands on the straps of its own rail under it.
-The block routes signals up to M7 and leaves M8 and M9 to power, so nothing of
-yours may cross it on those layers.
-Static IR drop inside the block is held to 2.4% of the supply at the power
-virus, which leaves 3% at 1.25 times that power. The SRAMs alone are estimated
-at 118 mW.
+Each item stands in ``signoff/pending`` with its figure.
 
-Test access
------------
+.. list-table::
+   :header-rows: 1
 
-The test access port follows IEEE 1149.1. Its instructions read the IDCODE,
-start a memory BIST run over all 29 macros (March C- at the full ``clk`` rate)
-and read the run's done and fail bits. Interface, sections "Test access port"
-and "Memory BIST", give the codes, the order of the fail bits and the length of
-a run.
+   * - Item
+     - Figure
+     - What it means for you
+     - Run
+   * - top's static IR drop at the lanes
+     - 2.18% VDD, 2.43% VSS against 1.5% at virus power
+     - no share of the 3% is left to the chip (see "IR drop")
+     - ``top-grid.rst``
+   * - top's setup at SS, one end
+     - -0.4 ps (flat timing across the hierarchy: -6.3 ps)
+     - the path from ``s_axis_tdest[0]`` to the register of ``s_axis_tready``
+       needs 0.4 ps more than the 355 ps budget leaves
+     - ``top-signoff-second.rst``, ``checks-third.rst``
+   * - clock-pin slew at TT on four registers of one gather
+     - 61.3 ps against ASAP7's 60 ps
+     - none at the ports
+     - ``top-signoff-second.rst``
+   * - the top's mutant score
+     - 25 of 30 against a bar of 26
+     - none at the ports
+     - ``top-signoff-second.rst``
+   * - power and IR at the new power virus
+     - not yet run
+     - the figures under "Power and bumps" and "IR drop" will change
+     -
+   * - current of single bumps
+     - not extracted
+     - plan the package with the mean per bump
+     -
 
-Scan uses 40 chains at the top's pins, eight for each lane and eight for the
-top, shifted on ``tck`` with ``test_mode`` and ``scan_en`` at 1. The kit's scan
-flop has only an inverted output, so a chain may invert. The chains and their
-lengths come with the netlist.
+The SRAM figures throughout rest on typical-only views and are estimates, and
+the BIST was simulated without delays, with only stuck-at-1 faults planted
+(``bist-netlist.rst``).
