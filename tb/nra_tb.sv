@@ -791,6 +791,49 @@ module nra_tb;
 
   task automatic test_virus();
     int pairs_per_lane;
+    int lengths[MAX_DEPTHS + 1];
+    pairs_per_lane = 20480;
+    lengths = '{0, 3, 5, 7, 11};
+    for (int lane = 0; lane < 4; lane++) begin
+      stimulus.push_config(lane, stimulus.nested(4, 1, 32'h0200_0000 * (lane + 1)), 0);
+    end
+    wait_idle(1000, "configuration");
+
+    // Entries alternate between null and present at every depth and at the leaf, and present
+    // lists hold the lengths above. A lane stalls when several of its streams complete a word in
+    // one cycle. Equal outer lengths make the offsets of the four depths do so together, and
+    // these lengths keep the lane at its full rate.
+    // Values alternate every eight values, one value word, from the start of each 128-pair page.
+    // A page's values fit one VALUES beat, and the pages take the phases 0, 1, 1, 0 in turn, so
+    // that each entry of a lane's value queue is inverted every time it is written. Neighbouring
+    // lanes run in opposite phase, for values and for nulls.
+    for (int lane = 0; lane < 4; lane++) begin
+      record_source source;
+      source = new(stimulus.rng);
+      source.alternate = 1;
+      source.set_null_phase(lane[0]);
+      for (int k = 1; k <= MAX_DEPTHS; k++) begin
+        source.min_length[k] = lengths[k];
+        source.max_length[k] = lengths[k];
+      end
+      source.value_mode = VALUE_ALTERNATE;
+      source.value_run = 8;
+      source.value_page = 128;
+      source.value_phase = lane;
+      stimulus.add_job(lane, lane, pairs_per_lane, source, stimulus.full_pages());
+    end
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+    $display("virus: %0d beats queued", stimulus.queue.size());
+    wait_idle(40 * pairs_per_lane, "power virus");
+    report_rate("virus");
+    $display("FIGURE virus_start_ns %0d", longint'(phase_first_time));
+    $display("FIGURE virus_end_ns %0d", longint'(phase_last_time));
+    $display("FIGURE virus_pairs_per_cycle %0.2f", phase_rate());
+  endtask
+
+  task automatic test_flat_virus();
+    int pairs_per_lane;
     pairs_per_lane = 20000;
     for (int lane = 0; lane < 4; lane++) begin
       stimulus.push_config(lane, stimulus.one_depth(1, 32'h0200_0000 * (lane + 1)), 0);
@@ -814,11 +857,11 @@ module nra_tb;
     end
     begin_phase();
     stimulus.schedule_jobs(0, 0);
-    wait_idle(40 * pairs_per_lane, "power virus");
-    report_rate("virus");
-    $display("FIGURE virus_start_ns %0d", longint'(phase_first_time));
-    $display("FIGURE virus_end_ns %0d", longint'(phase_last_time));
-    $display("FIGURE virus_pairs_per_cycle %0.2f", phase_rate());
+    wait_idle(40 * pairs_per_lane, "flat virus");
+    report_rate("flat virus");
+    $display("FIGURE flat_virus_start_ns %0d", longint'(phase_first_time));
+    $display("FIGURE flat_virus_end_ns %0d", longint'(phase_last_time));
+    $display("FIGURE flat_virus_pairs_per_cycle %0.2f", phase_rate());
   endtask
 
   task automatic test_random();
@@ -1259,6 +1302,10 @@ module nra_tb;
       "virus": begin
         watchdog_cycles = 10000;
         test_virus();
+      end
+      "flat_virus": begin
+        watchdog_cycles = 10000;
+        test_flat_virus();
       end
       "random": begin
         watchdog_cycles = 15000;

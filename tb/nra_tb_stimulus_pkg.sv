@@ -69,8 +69,11 @@ package nra_tb_stimulus_pkg;
     int value_run;
     int value_beat;
     int value_phase;
+    int value_page;
     bit toggle[MAX_DEPTHS + 2];
     int unsigned value_count;
+    int page_index;
+    int unsigned page_count;
 
     function new(input prng rng);
       this.rng = rng;
@@ -82,7 +85,10 @@ package nra_tb_stimulus_pkg;
       value_run = 1;
       value_beat = 0;
       value_phase = 0;
+      value_page = 0;
       value_count = 0;
+      page_index = -1;
+      page_count = 0;
       for (int k = 0; k <= MAX_DEPTHS; k++) begin
         min_length[k] = 1;
         max_length[k] = 4;
@@ -109,6 +115,11 @@ package nra_tb_stimulus_pkg;
       return shape.max_def > shape.def_elem[shape.depths];
     endfunction
 
+    // Start every depth with a null entry (0) or a present one (1)
+    function void set_null_phase(input bit phase);
+      for (int k = 0; k <= MAX_DEPTHS + 1; k++) toggle[k] = phase;
+    endfunction
+
     // Alternate between null (1) and present (0) at one depth
     function bit next_toggle(input int k);
       toggle[k] = !toggle[k];
@@ -116,12 +127,22 @@ package nra_tb_stimulus_pkg;
     endfunction
 
     // Alternating values flip every value_run values. With value_beat set, the beats of values also
-    // take the phases 0, 1, 1, 0 in turn.
-    function int unsigned next_value();
+    // take the phases 0, 1, 1, 0 in turn. With value_page set instead, the runs restart on every page
+    // of that many pairs, and the pages take the phases 0, 1, 1, 0 in turn.
+    function int unsigned next_value(input int pair_index);
       int unsigned value;
       int unsigned step;
-      step = value_count / value_run + value_phase;
-      if (value_beat > 0) step += value_count / value_beat + value_count / (2 * value_beat);
+      if (value_page > 0) begin
+        if (pair_index / value_page != page_index) begin
+          page_index = pair_index / value_page;
+          page_count = 0;
+        end
+        step = page_count / value_run + page_index + page_index / 2 + value_phase;
+        page_count++;
+      end else begin
+        step = value_count / value_run + value_phase;
+        if (value_beat > 0) step += value_count / value_beat + value_count / (2 * value_beat);
+      end
       case (value_mode)
         VALUE_ALTERNATE: value = step[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
         default: value = rng.next();
@@ -149,8 +170,8 @@ package nra_tb_stimulus_pkg;
           if (null_leaf) begin
             pairs.push_back({4'(r), 4'(rng.range(shape.def_elem[n], shape.max_def - 1))});
           end else begin
+            values.push_back(next_value(pairs.size()));
             pairs.push_back({4'(r), 4'(shape.max_def)});
-            values.push_back(next_value());
           end
         end else begin
           int kind;
