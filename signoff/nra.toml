@@ -5,7 +5,7 @@ design = "design.json"
 patience = 6
 
 # The routed top before (base) or after its timing ECO rounds (eco, eco2,
-# eco3), or after the grid ECO on the last of them (final)
+# eco3, eco4), or after the grid ECO on the last of them (final)
 [vars]
 variant = "final"
 

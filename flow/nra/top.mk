@@ -259,11 +259,48 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
 
 # ---------------------------------------------------------------------------
+# Last timing fixes on the routed top, timed with the constraints and wires
+# of a sign-off slack run on the round before: hold buffers off a setup miss
+# where hold allows, and far registers of a clock leaf onto a buffer of
+# their own.
+#   make top-fix TOP_FIX_FROM=eco3 TOP_FIX_SLACK=build/signoff/nra_eco3_slack
+TOP_FIX_FROM ?= eco3
+TOP_FIX_VARIANT ?= eco4
+TOP_FIX_SLACK ?= build/signoff/$(TOP)_$(TOP_FIX_FROM)_slack
+TOP_FIX_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_FROM)
+TOP_FIX_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_VARIANT)
+TOP_FIX_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_FIX_VARIANT)
+TOP_FIX_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_FIX_VARIANT)
+
+.PHONY: top-fix
+top-fix: $(TOP_FIX_RESULTS)/6_final.gds
+
+$(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_FIX_SOURCE)/6_final.odb $(TOP_HOOKS)/eco_fix.tcl
+	mkdir -p $(TOP_FIX_RESULTS) $(TOP_FIX_REPORTS) $(TOP_FIX_LOGS)
+	cp $(TOP_FIX_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
+	FLOW_ODB=$(TOP_FIX_SOURCE)/6_final.odb FLOW_SDC=$(TOP_FIX_SLACK)/timing/func/SS/effective.sdc \
+	FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_FIX_REPORTS) \
+	FLOW_LIBS_slow="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
+	FLOW_LIBS_typical="$(subst _SS_,_TT_,$(LANE_SS_LIBS)) $(TOP_MACRO_LIBS) $(call lane_view_lib,typical)" \
+	FLOW_LIBS_fast="$(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)" \
+	FLOW_SPEF_slow=$(TOP_FIX_SLACK)/parasitics/SS.spef FLOW_SPEF_typical=$(TOP_FIX_SLACK)/parasitics/TT.spef \
+	FLOW_SPEF_fast=$(TOP_FIX_SLACK)/parasitics/FF.spef \
+	FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
+	FLOW_SETUP_MARGIN=0.005 FLOW_HOLD_MARGIN=0.010 \
+	FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
+	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco_fix.tcl 2>&1 | tee $(TOP_FIX_LOGS)/6_0_fix.log; \
+	test -f $@
+
+$(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FIX_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
+
+# ---------------------------------------------------------------------------
 # Grid ECO: the power grid built again on the last timing ECO's layout, with
 # the straps and bumps of the grid script. Below M8 it must come back exactly
 # as it was, since the signal wires were routed around it.
-#   make top-grid TOP_GRID_FROM=eco3
-TOP_GRID_FROM ?= eco3
+#   make top-grid TOP_GRID_FROM=eco4
+TOP_GRID_FROM ?= eco4
 TOP_GRID_VARIANT ?= final
 TOP_GRID_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_FROM)
 TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
@@ -305,7 +342,9 @@ signoff:
 	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 \
 	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco2_slack TOP_ECO_PORTS=1 \
 	  TOP_ECO_TEST_BUFFER=BUFx4f_ASAP7_75t_SL TOP_ECO_SWAP_MARGIN=30 TOP_ECO_TDO_DELAYS=3
-	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco3
+	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco3_slack -D variant=eco3
+	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco3 TOP_FIX_VARIANT=eco4 TOP_FIX_SLACK=build/signoff/$(TOP)_eco3_slack
+	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco4
 	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory checks
 

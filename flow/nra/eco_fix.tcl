@@ -1,0 +1,196 @@
+# Top timing ECO: last fixes on the routed layout
+
+# Load each corner, the routed top, and the constraints and extracted wires of
+# a sign-off run on it. That run writes its constraints in ns.
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach lib $::env(FLOW_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(FLOW_ODB)
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_sdc $::env(FLOW_SDC)
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(FLOW_SPEF_$corner)
+}
+set_dont_use $::env(FLOW_DONT_USE)
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_ECO_REPORTS)
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+
+# Note each cell's master and place, to find the nets that the edits touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Take out hold buffers strung right before the end of a setup miss, where
+# the hold slack allows at every corner. Earlier rounds timed the stream
+# ports with the max input delays read as ps, so their hold repair padded
+# paths whose setup had no such slack.
+set setup_margin $::env(FLOW_SETUP_MARGIN)
+set hold_margin $::env(FLOW_HOLD_MARGIN)
+set removed {}
+set ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $setup_margin] {
+  set end [get_property $path endpoint]
+  set chain {}
+  set pin $end
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {![llength $driver] || [llength [get_pins -of_objects $net -filter "direction==input"]] != 1} break
+    set inst [get_cells -of_objects $driver]
+    if {![string match hold* [get_full_name $inst]]} break
+    lappend chain $inst
+    set pin [get_pins -of_objects $inst -filter "direction==input"]
+  }
+  if {![llength $chain]} continue
+
+  # Hold slack at the end, less the chain's own delay, at each corner. Every
+  # path to the end runs through the chain.
+  set allowed 1
+  foreach corner {slow typical fast} {
+    set shortest [find_timing_paths -to $end -path_delay min -corner $corner]
+    set hold [get_property $shortest slack]
+    set points [get_property $shortest points]
+    set delay [get_property [lindex $points end] arrival]
+    foreach point $points {
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+        set delay [expr {$delay - [get_property $point arrival]}]
+      }
+    }
+    puts [format "eco: %s at %s: setup %.4f, hold %.4f, hold buffers %.4f ns" \
+      [get_full_name $end] $corner [get_property $path slack] $hold $delay]
+    if {$hold - $delay < $hold_margin} {
+      set allowed 0
+    }
+  }
+  if {!$allowed} {
+    puts "eco: [get_full_name $end] keeps its [llength $chain] hold buffers"
+    continue
+  }
+  foreach inst $chain {
+    lappend removed [get_full_name $inst]
+  }
+  lappend ends $end
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+foreach end $ends {
+  touch [sta::sta_to_db_net [get_nets -of_objects $end]]
+}
+puts "eco: [llength $removed] hold buffers taken out: $removed"
+
+# Give the far registers of a clock leaf a buffer of their own, beside the
+# leaf's buffer on the same parent net, so that their latency hardly moves.
+# The leaf's wire reaches up to 25 um from its buffer, and sign-off reads
+# the clock-pin slew there over the 60 ps of the kit's rule at the typical
+# corner. The groups are chosen by the worst corner's slew.
+set split_slew $::env(FLOW_CLOCK_SPLIT_SLEW)
+set groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] < $split_slew} continue
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {leaf_name pins} $groups {
+  set leaf [sta::sta_to_db_net [get_nets $leaf_name]]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf_name] -filter "direction==output"]]
+  set parent [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  # Build the buffer and its net, then move the far registers onto it
+  incr split
+  set name clock_split_$split
+  set master [[ord::get_db] findMaster $::env(FLOW_CLOCK_SPLIT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {[$leaf getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$leaf getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  touch $leaf
+  touch $parent
+  touch $net
+  puts [format "eco: %s takes %d of %s's registers at %.1f %.1f" $name [llength $pins] \
+    [get_full_name $driver] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "eco: $split clock leaves split"
+
+detailed_placement
+check_placement
+
+# Take the wires off every net on a new or moved cell, and off the nets above
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "eco: rerouting [dict size $touched] nets"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_fix_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill and supplies again
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Check the wires, then the edited ends on the router's wires as an estimate
+set open 0
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "eco: no wire on [$net getName]"
+    incr open
+  }
+}
+drt::check_drc -output_file $reports/eco_fix_after.rpt -marker_name eco_fix_after
+set category [$block findMarkerCategory eco_fix_after]
+set markers [expr {$category eq "NULL" ? 0 : [llength [$category getAllMarkers]]}]
+puts "eco: $markers router violations after, $open rerouted nets without wire"
+if {$open > 0 || $markers > 0} {
+  write_db [file rootname $::env(FLOW_ECO_ODB)]-failed.odb
+  utl::error FLW 913 "the ECO left $markers router violations and $open nets without wire"
+}
+write_db $::env(FLOW_ECO_ODB)
