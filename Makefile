@@ -187,10 +187,10 @@ ci:
 	@echo "ci: every check passed"
 
 ci-lane-function:
-	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_$(LANE)_function
+	signoff run signoff/$(LANE).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_$(LANE)_function
 
 ci-top-function:
-	signoff run signoff/nra.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_nra_function
+	signoff run signoff/nra.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_nra_function
 
 ci-layout:
 	$(MAKE) --no-print-directory lane-place
