@@ -14,7 +14,7 @@ def fail(message):
 
 
 def read_points(path, supply, ground):
-    """Read a voltage file and return (x, y, drop in volts) for each pin."""
+    """Read a voltage file and return (x, y, drop in volts, instance) for each pin."""
     points = []
     try:
         with open(path, newline="") as handle:
@@ -30,12 +30,46 @@ def read_points(path, supply, ground):
                 except ValueError:
                     fail(f"{path}: unreadable line {rows.line_num}")
                 drop = volts if ground else supply - volts
-                points.append((x, y, drop))
+                points.append((x, y, drop, row.get("Instance", "").replace("\\", "")))
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     if not points:
         fail(f"{path} holds no pins")
     return points
+
+
+def read_outlines(path, points):
+    """Outline of each macro named in the file, with its instance's drop."""
+    outlines = []
+    try:
+        with open(path, newline="") as handle:
+            rows = csv.DictReader(handle)
+            needed = {"instance", "layer", "x0", "y0", "x1", "y1"}
+            if rows.fieldnames is None or not needed <= set(rows.fieldnames):
+                fail(f"{path} has no columns {sorted(needed)}")
+            for row in rows:
+                if row["layer"] != "outline":
+                    continue
+                try:
+                    box = [int(row[name]) / 1000.0 for name in ("x0", "y0", "x1", "y1")]
+                except ValueError:
+                    fail(f"{path}: unreadable line {rows.line_num}")
+                if row["instance"] not in points:
+                    fail(f"{path}: {row['instance']} has no voltage")
+                outlines.append((box, points[row["instance"]]))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if not outlines:
+        fail(f"{path} holds no macro outline")
+    return outlines
+
+
+# Digits, point and per cent sign, three pixels wide and five high
+GLYPHS = {
+    "0": "111101101101111", "1": "010110010010111", "2": "111001111100111", "3": "111001111001111",
+    "4": "101101111001001", "5": "111100111001111", "6": "111100111101111", "7": "111001010010010",
+    "8": "111101111101111", "9": "111101111001111", ".": "000000000000010", "%": "101001010100101",
+}
 
 
 def colour(fraction):
@@ -74,7 +108,10 @@ def main():
     parser.add_argument("--tile", type=float, default=1.0, help="tile edge in um")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--full-scale-pct", type=float, required=True,
-                        help="drop shown in red, in percent of the supply (the limit)")
+                        help="drop shown in red, in percent of the supply")
+    parser.add_argument("--limit-pct", type=float,
+                        help="limit in percent of the supply: outlined on the map and marked on the scale")
+    parser.add_argument("--macros", help="macro outlines (scripts/ir_network.tcl), each filled with its instance's drop")
     args = parser.parse_args()
 
     # Bin the pins into tiles, keeping the worst drop of each
@@ -82,29 +119,84 @@ def main():
     columns = max(1, int(args.die[0] / args.tile + 0.999))
     rows = max(1, int(args.die[1] / args.tile + 0.999))
     worst = [None] * (columns * rows)
-    for x, y, drop in points:
+
+    def mark(x, y, drop):
         column = min(columns - 1, max(0, int(x / args.tile)))
         row = min(rows - 1, max(0, rows - 1 - int(y / args.tile)))
         index = row * columns + column
         if worst[index] is None or drop > worst[index]:
             worst[index] = drop
 
+    for x, y, drop, _ in points:
+        mark(x, y, drop)
+
+    # A macro is one instance to the solver: fill its outline with that drop
+    if args.macros:
+        by_name = {name: drop for _, _, drop, name in points}
+        for (x0, y0, x1, y1), drop in read_outlines(args.macros, by_name):
+            for column in range(int(x0 / args.tile), int(x1 / args.tile) + 1):
+                for row in range(int(y0 / args.tile), int(y1 / args.tile) + 1):
+                    mark((column + 0.5) * args.tile, (row + 0.5) * args.tile, drop)
+
     # Colour each tile by its drop against the full scale; tiles without pins stay dark
     full_scale = args.full_scale_pct / 100.0 * args.supply
     size = max(1, int(args.tile * args.scale))
     width = columns * size
-    height = rows * size
+    bar = 14 * 3
+    height = rows * size + bar
     pixels = bytearray(width * height * 3)
+
+    def paint(left, top, span, depth, rgb):
+        for line in range(max(0, top), min(height, top + depth)):
+            start = 3 * (line * width + max(0, left))
+            stop = 3 * (line * width + min(width, left + span))
+            pixels[start:stop] = bytes(rgb) * ((stop - start) // 3)
+
     for index, drop in enumerate(worst):
-        rgb = bytes((16, 16, 16) if drop is None else colour(drop / full_scale))
-        top = (index // columns) * size
-        left = (index % columns) * size
-        for line in range(top, top + size):
-            start = 3 * (line * width + left)
-            pixels[start:start + 3 * size] = rgb * size
+        rgb = (16, 16, 16) if drop is None else colour(drop / full_scale)
+        paint((index % columns) * size, (index // columns) * size, size, size, rgb)
+
+    # Outline the tiles over the limit in white
+    if args.limit_pct is not None:
+        limit = args.limit_pct / 100.0 * args.supply
+        over = [drop is not None and drop > limit for drop in worst]
+        for index, high in enumerate(over):
+            if not high:
+                continue
+            row, column = divmod(index, columns)
+            left, top = column * size, row * size
+            if row == 0 or not over[index - columns]:
+                paint(left, top, size, 1, (255, 255, 255))
+            if row == rows - 1 or not over[index + columns]:
+                paint(left, top + size - 1, size, 1, (255, 255, 255))
+            if column == 0 or not over[index - 1]:
+                paint(left, top, 1, size, (255, 255, 255))
+            if column == columns - 1 or not over[index + 1]:
+                paint(left + size - 1, top, 1, size, (255, 255, 255))
+
+    # Scale along the bottom, 0 to the full scale, with the limit marked
+    base = rows * size + 4
+    for left in range(width):
+        paint(left, base, 1, 12, colour(left / max(1, width - 1)))
+
+    def label(text, centre):
+        pitch = 4 * 3
+        left = min(max(0, centre - len(text) * pitch // 2), width - len(text) * pitch)
+        for glyph in text:
+            for bit, on in enumerate(GLYPHS[glyph]):
+                if on == "1":
+                    paint(left + 3 * (bit % 3), base + 14 + 3 * (bit // 3), 3, 3, (255, 255, 255))
+            left += pitch
+
+    label("0%", 0)
+    label(f"{args.full_scale_pct:g}%", width)
+    if args.limit_pct is not None:
+        at = int(width * args.limit_pct / args.full_scale_pct)
+        paint(at - 1, base - 2, 3, 16, (255, 255, 255))
+        label(f"{args.limit_pct:g}%", at)
     write_png(args.png, width, height, pixels)
 
-    drops = [drop for _, _, drop in points]
+    drops = [drop for _, _, drop, _ in points]
     peak = max(drops)
     print(f"ir_map: {len(points)} pins, worst drop {peak * 1e3:.2f} mV ({100.0 * peak / args.supply:.3f}% of "
           f"{args.supply} V), mean {1e3 * sum(drops) / len(drops):.2f} mV; red is {args.full_scale_pct}%")
