@@ -318,6 +318,14 @@ pace, so the block retires up to 32 pairs a cycle. A lane writes at most one
 wide values run at the rate that their output allows. The egress sends at most
 one line a cycle.
 
+A START holds the ingress while the block reads the eight words of its
+descriptor, one a cycle, so ``s_axis_tready`` is 0 in the eight cycles after a
+START is accepted. In the ninth cycle it is 1 if the START's lane has room for
+it in its input queue. A lane always has room once every column started on it
+has sent its summary line, so on such a lane the next beat, if it is offered,
+is accepted exactly nine cycles after the START. A lane that is still busy can
+hold the port longer, as "Producer rules" describes.
+
 Egress
 ------
 

@@ -8,6 +8,7 @@ module nra_tb;
   import nra_tb_stimulus_pkg::*;
   import nra_tb_scoreboard_pkg::*;
   import nra_tb_cases_pkg::*;
+  import nra_tb_timing_pkg::*;
 
   localparam logic [31:0] EXPECTED_IDCODE = 32'h1A55_E001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -193,6 +194,8 @@ module nra_tb;
     $display("summary: %0d checks, %0d misses, %0d beats in, %0d lines out, %0d columns checked",
              checks, misses, beats_accepted, lines_accepted, columns_checked);
     $display("summary: %0d cycles of a beat waiting, %0d cycles of a line stalled", ingress_waits, stalls_checked);
+    $display("summary: %0d STARTs followed through their descriptor read, %0d of them on an idle lane",
+             start_timing.closed_seen, start_timing.reopen_seen);
     if (misses == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -274,11 +277,27 @@ module nra_tb;
     endcase
   endfunction
 
+  // A lane is idle when every column started on it has sent its summary
+  function automatic bit lane_idle(input int lane);
+    return open_column[lane] == null && (last_started[lane] == null || last_started[lane].closed) &&
+           (before_last[lane] == null || before_last[lane].closed);
+  endfunction
+
+  start_watch start_timing = new();
+
   // Drive s_axis from the queue; a beat stays on the bus until it is taken
   always @(posedge clk) begin
     bit accepted;
+    string found[$];
     accepted = outputs_judged && (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
     if (s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1) ingress_waits++;
+
+    // Judge the lane before the beat is recorded, because recording a START makes its lane busy.
+    found.delete();
+    checks += start_timing.sample(cycle, rst_n !== 1'b1, s_axis_tready,
+                                  accepted && s_axis_tuser == BEAT_START && cycle > reset_grace_until,
+                                  int'(s_axis_tdest), lane_idle(int'(s_axis_tdest)), found);
+    foreach (found[i]) miss(found[i]);
     if (accepted) accept_beat();
     if (ingress_flush) begin
       stimulus.queue.delete();
