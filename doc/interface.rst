@@ -390,9 +390,14 @@ Memory BIST
 
 A run tests all 29 memories at once with March C- (up w0; up r0 w1; up r1 w0;
 down r0 w1; down r1 w0; up r0) at the full clock rate, one operation a cycle,
-with all-zero and all-one words. It takes about 2,600 cycles. A run overwrites
-the memories, so start one only while no column is in progress. While it runs,
-``s_axis_tready`` is 0. Done stays 1 until the next run or core reset.
+with all-zero and all-one words. A run overwrites the memories, so start one
+only while no column is in progress. While it runs, ``s_axis_tready`` is 0, for
+exactly 2,569 cycles of ``clk``: 2,560 for March C- on the 256-word memories and
+nine for the stages that carry the start out to the lanes' memories and their
+done back. Done reaches MBIST_STATUS through two ``tck`` flops. Every status
+read whose scan leaves Run-Test/Idle after ``s_axis_tready`` has risen shows
+done, and no read shows it while ``s_axis_tready`` is still 0. Done stays 1
+until the next run or core reset.
 
 Scan
 ----

@@ -17,9 +17,6 @@ module nra_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_UNLISTED = 4'b0110;
 
-  // longest time a BIST run may hold the ingress closed, in clk cycles
-  localparam longint BIST_CLOSED_MAX = 2600;
-
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_SPARSE = 2;
@@ -657,13 +654,22 @@ module nra_tb;
     logic [29:0] status;
     int polls;
     longint closed;
+    longint read_from;
     polls = 0;
     tap_instruction(IR_MBIST_STATUS);
     do begin
+      read_from = cycle;
       read_status(status);
       polls++;
       if (!status[0]) check(status[29:1] == '0, $sformatf("%s: fail bits 0x%08h while not done", label,
                                                            status[29:1]));
+
+      // done shows in every read begun after the ingress opened again, and in none before
+      if (bist_closed_to >= 0 && bist_closed_to <= read_from) begin
+        check(status[0] == 1'b1, $sformatf("%s: no done in a status read begun %0d cycles after s_axis_tready rose",
+                                           label, read_from - bist_closed_to));
+      end
+      if (status[0]) check(bist_closed_to >= 0, $sformatf("%s: done read while s_axis_tready is 0", label));
     end while (!status[0] && polls < 30);
     check(status[0] == 1'b1, $sformatf("%s: not done after %0d status reads", label, polls));
     check({status[29:1], 1'b0} == expected_fails,
@@ -673,8 +679,8 @@ module nra_tb;
     // March C- passes ten times over a 256-word macro at one operation a cycle
     closed = bist_closed_to - bist_closed_from;
     check(bist_closed_to >= 0, $sformatf("%s: ingress not open again after the run", label));
-    check(closed >= 2560 && closed <= BIST_CLOSED_MAX,
-          $sformatf("%s: ingress closed for %0d cycles, not 2560 to %0d", label, closed, BIST_CLOSED_MAX));
+    check(closed == BIST_CLOSED_CYCLES,
+          $sformatf("%s: ingress closed for %0d cycles, not %0d", label, closed, BIST_CLOSED_CYCLES));
     $display("bist %s: ingress closed for %0d cycles, %0d to %0d", label, closed, bist_closed_from, bist_closed_to);
   endtask
 

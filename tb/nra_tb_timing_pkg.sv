@@ -1,9 +1,13 @@
-// Ingress timing
+// Ingress and memory BIST timing
 
 package nra_tb_timing_pkg;
 
   // cycles of s_axis_tready at 0 after a START, one for each descriptor word read
   localparam int START_READ_CYCLES = 8;
+
+  // cycles of s_axis_tready at 0 for one memory BIST run: March C- over 256 words, and nine
+  // cycles of stages that carry the start to the lanes' collars and their done back
+  localparam int BIST_CLOSED_CYCLES = 2569;
 
   // Follow s_axis_tready through the descriptor read of each accepted START
   class start_watch;
