@@ -395,10 +395,6 @@ Each item stands in ``signoff/pending`` with its figure.
      - 61.3 ps against ASAP7's 60 ps
      - none at the ports
      - ``top-signoff-second.rst``
-   * - the top's mutant score
-     - 25 of 30 against a bar of 26
-     - none at the ports
-     - ``top-signoff-second.rst``
    * - power and IR at the new power virus
      - not yet run
      - the figures under "Power and bumps" and "IR drop" will change

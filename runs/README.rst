@@ -176,3 +176,13 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``bist-netlist.rst``
+   * - mutants of the top, before and after the START and BIST timing checks
+     - nra
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-mutants.rst``
