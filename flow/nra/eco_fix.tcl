@@ -37,8 +37,8 @@ proc touch {net} {
 remove_fillers
 global_route -start_incremental
 
-# Take out hold buffers strung right before the end of a setup miss, where
-# the hold slack allows at every corner. Earlier rounds timed the stream
+# Take out hold buffers strung right before the end of a setup miss, as far
+# as the hold slack allows at every corner. Earlier rounds timed the stream
 # ports with the max input delays read as ps, so their hold repair padded
 # paths whose setup had no such slack.
 set setup_margin $::env(FLOW_SETUP_MARGIN)
@@ -61,39 +61,62 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
   }
   if {![llength $chain]} continue
 
-  # Hold slack at the end, less the chain's own delay, at each corner. Every
-  # path to the end runs through the chain.
-  set allowed 1
+  # Each buffer's delay on the shortest path at each corner. Every path to
+  # the end runs through the chain.
+  set holds {}
+  set delays [dict create]
   foreach corner {slow typical fast} {
     set shortest [find_timing_paths -to $end -path_delay min -corner $corner]
-    set hold [get_property $shortest slack]
-    set points [get_property $shortest points]
-    set delay [get_property [lindex $points end] arrival]
-    foreach point $points {
-      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
-        set delay [expr {$delay - [get_property $point arrival]}]
+    lappend holds [get_property $shortest slack]
+    set arrivals [dict create]
+    foreach point [get_property $shortest points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    foreach inst $chain {
+      set in [get_full_name [get_pins -of_objects $inst -filter "direction==input"]]
+      set out [get_full_name [get_pins -of_objects $inst -filter "direction==output"]]
+      dict lappend delays [get_full_name $inst] [expr {[dict get $arrivals $out] - [dict get $arrivals $in]}]
+    }
+  }
+
+  # Take out buffers, nearest the end first, while every corner keeps the margin
+  set taken {0.0 0.0 0.0}
+  set count 0
+  foreach inst $chain {
+    set name [get_full_name $inst]
+    set after [lmap sum $taken delay [dict get $delays $name] {expr {$sum + $delay}}]
+    set fits 1
+    foreach hold $holds sum $after {
+      if {$hold - $sum < $hold_margin} {
+        set fits 0
       }
     }
-    puts [format "eco: %s at %s: setup %.4f, hold %.4f, hold buffers %.4f ns" \
-      [get_full_name $end] $corner [get_property $path slack] $hold $delay]
-    if {$hold - $delay < $hold_margin} {
-      set allowed 0
-    }
+    if {!$fits} continue
+    set taken $after
+    lappend removed $name
+    incr count
   }
-  if {!$allowed} {
-    puts "eco: [get_full_name $end] keeps its [llength $chain] hold buffers"
-    continue
+  puts [format "eco: %s: setup %.4f, hold %s ns at the three corners; %d of %d hold buffers out, %s ns" \
+    [get_full_name $end] [get_property $path slack] [lmap hold $holds {format %.4f $hold}] \
+    $count [llength $chain] [lmap sum $taken {format %.4f $sum}]]
+  if {$count} {
+    lappend ends $end
   }
-  foreach inst $chain {
-    lappend removed [get_full_name $inst]
-  }
-  lappend ends $end
 }
 if {[llength $removed]} {
   remove_buffers {*}$removed
 }
+
+# Take the wires off the nets from each end back to its first gate
 foreach end $ends {
-  touch [sta::sta_to_db_net [get_nets -of_objects $end]]
+  set pin $end
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    touch [sta::sta_to_db_net $net]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {![llength $driver] || ![string match hold* [get_full_name [get_cells -of_objects $driver]]]} break
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+  }
 }
 puts "eco: [llength $removed] hold buffers taken out: $removed"
 

@@ -286,7 +286,7 @@ $(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_FIX_SOURCE)/6_final.odb $(TOP_HOOKS)/eco_
 	FLOW_SPEF_slow=$(TOP_FIX_SLACK)/parasitics/SS.spef FLOW_SPEF_typical=$(TOP_FIX_SLACK)/parasitics/TT.spef \
 	FLOW_SPEF_fast=$(TOP_FIX_SLACK)/parasitics/FF.spef \
 	FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
-	FLOW_SETUP_MARGIN=0.005 FLOW_HOLD_MARGIN=0.010 \
+	FLOW_SETUP_MARGIN=0.010 FLOW_HOLD_MARGIN=0.010 \
 	FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
 	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco_fix.tcl 2>&1 | tee $(TOP_FIX_LOGS)/6_0_fix.log; \
 	test -f $@
