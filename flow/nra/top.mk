@@ -298,10 +298,17 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Grid ECO: the power grid built again on the last timing ECO's layout, with
 # the straps and bumps of the grid script. Below M8 it must come back exactly
-# as it was, since the signal wires were routed around it.
+# as it was, since the signal wires were routed around it, but for M7 straps
+# over the lanes on TOP_GRID_LANE_PITCH (0 for none), where no signal runs.
+# M8 above takes more VDD straps within TOP_GRID_M8_REACH of the descriptor
+# SRAM, whose corner has no VDD bump nearer.
 #   make top-grid TOP_GRID_FROM=eco4
 TOP_GRID_FROM ?= eco4
 TOP_GRID_VARIANT ?= final
+TOP_GRID_LANE_PITCH ?= 2.7
+TOP_GRID_M8_FILL ?= u_desc.u_macro
+TOP_GRID_M8_REACH ?= 50
+TOP_GRID_THREADS ?= 6
 TOP_GRID_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_FROM)
 TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
 TOP_GRID_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_GRID_VARIANT)
@@ -313,12 +320,14 @@ $(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/gr
 	mkdir -p $(TOP_GRID_RESULTS) $(TOP_GRID_LOGS) $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_GRID_VARIANT)
 	cp $(TOP_GRID_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
 	FLOW_ODB=$(TOP_GRID_SOURCE)/6_final.odb FLOW_GRID_ODB=$@ FLOW_TOP_SIGNAL_LAYER=M7 \
+	FLOW_LANE_MASTER=$(LANE) FLOW_LANE_STRAP_PITCH=$(TOP_GRID_LANE_PITCH) \
+	FLOW_M8_FILL_INSTANCES="$(TOP_GRID_M8_FILL)" FLOW_M8_FILL_REACH=$(TOP_GRID_M8_REACH) FLOW_M8_FILL_NET=VDD \
 	PDN_TCL=$(TOP_HOOKS)/pdn.tcl \
-	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/grid_eco.tcl 2>&1 | tee $(TOP_GRID_LOGS)/6_0_grid.log; \
+	$(OPENROAD_EXE) -exit -no_init -threads $(TOP_GRID_THREADS) $(TOP_HOOKS)/grid_eco.tcl 2>&1 | tee $(TOP_GRID_LOGS)/6_0_grid.log; \
 	test -f $@
 
 $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_GRID_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+	$(TOP_FLOW) NUM_CORES=$(TOP_GRID_THREADS) FLOW_VARIANT=$(TOP_GRID_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
 
 # ---------------------------------------------------------------------------
