@@ -186,3 +186,13 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``top-mutants.rst``
+   * - top grid with M7 straps over the lanes and M8 by the descriptor SRAM (``ir1``), IR only
+     - nra
+     - IR: VDD 1.29%, VSS 1.30%
+     -
+     -
+     -
+     -
+     -
+     - 301,592 die
+     - ``top-ir-paths.rst``
