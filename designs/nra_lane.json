@@ -62,6 +62,7 @@
       "tb/nra_tb_cases_pkg.sv",
       "tb/nra_tb_stimulus_pkg.sv",
       "tb/nra_tb_scoreboard_pkg.sv",
+      "tb/nra_tb_timing_pkg.sv",
       "tb/nra_tb.sv"
     ],
     "inc": [],
