@@ -31,6 +31,7 @@ puts "ir_network: $::env(IR_NET) fed at [llength $::so::sources] boxes"
 
 # Write the resistors. The deck's current sinks need a power analysis, which
 # is not run here, so the writer stops after the resistive network.
+file mkdir $::env(IR_OUT)
 set deck $::env(IR_OUT)/$::env(IR_NET).sp
 set_pdnsim_net_voltage -net $::env(IR_NET) -voltage 0.7
 if {[catch {write_pg_spice -net $::env(IR_NET) $deck} message]} {
