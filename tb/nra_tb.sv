@@ -817,10 +817,20 @@ module nra_tb;
   task automatic test_virus();
     int pairs_per_lane;
     int lengths[MAX_DEPTHS + 1];
-    pairs_per_lane = 20480;
+    int def_valid[MAX_DEPTHS + 1];
+    int def_elem[MAX_DEPTHS + 1];
+    pairs_per_lane = 40960;
     lengths = '{0, 3, 5, 7, 11};
+
+    // Every list and leaf may be null. Lists at depth 4 are never empty, so that a null leaf
+    // (d = 7) and a present one (d = 8) differ in every bit of d. Neighbouring lanes take stream
+    // bases of opposite bit patterns, for the egress addresses.
+    def_valid = '{0, 1, 3, 5, 7};
+    def_elem = '{0, 2, 4, 6, 7};
     for (int lane = 0; lane < 4; lane++) begin
-      stimulus.push_config(lane, stimulus.nested(4, 1, 32'h0200_0000 * (lane + 1)), 0);
+      logic [31:0] region;
+      region = lane[0] ? 32'hAAAA_0000 : 32'h5555_0000;
+      stimulus.push_config(lane, beat_maker::fixed_descriptor(4, 8, 1, def_valid, def_elem, region), 0);
     end
     wait_idle(1000, "configuration");
 
@@ -828,12 +838,15 @@ module nra_tb;
     // lists hold the lengths above. A lane stalls when several of its streams complete a word in
     // one cycle. Equal outer lengths make the offsets of the four depths do so together, and
     // these lengths keep the lane at its full rate.
-    // Values alternate every eight values, one value word, from the start of each 128-pair page.
-    // A page's values fit one VALUES beat, and the pages take the phases 0, 1, 1, 0 in turn, so
-    // that each entry of a lane's value queue is inverted every time it is written. Neighbouring
-    // lanes run in opposite phase, for values and for nulls.
+    // Pages of 64 pairs, each followed by one VALUES beat, give a lane four beats in 16 cycles,
+    // so the ingress carries a beat in nearly every cycle. Values alternate every eight values,
+    // one value word, from the start of each page, and the pages take the phases 0, 1, 1, 0 in
+    // turn, so that each entry of a lane's value queue is inverted every time it is written.
+    // Neighbouring lanes run in opposite phase, for values and for nulls.
+    // Activity rises along a column as its offsets widen, so the columns are long.
     for (int lane = 0; lane < 4; lane++) begin
       record_source source;
+      page_policy pages;
       source = new(stimulus.rng);
       source.alternate = 1;
       source.set_null_phase(lane[0]);
@@ -843,9 +856,11 @@ module nra_tb;
       end
       source.value_mode = VALUE_ALTERNATE;
       source.value_run = 8;
-      source.value_page = 128;
+      source.value_page = 64;
       source.value_phase = lane;
-      stimulus.add_job(lane, lane, pairs_per_lane, source, stimulus.full_pages());
+      pages = stimulus.full_pages();
+      pages.level_sizes.push_back(64);
+      stimulus.add_job(lane, lane, pairs_per_lane, source, pages);
     end
     begin_phase();
     stimulus.schedule_jobs(0, 0);
@@ -1325,7 +1340,7 @@ module nra_tb;
         test_sustained();
       end
       "virus": begin
-        watchdog_cycles = 10000;
+        watchdog_cycles = 22000;
         test_virus();
       end
       "flat_virus": begin
