@@ -27,7 +27,7 @@ def read_points(path, supply, ground):
                     x = float(row["X location"])
                     y = float(row["Y location"])
                     volts = float(row["Voltage"])
-                except ValueError:
+                except (TypeError, ValueError):
                     fail(f"{path}: unreadable line {rows.line_num}")
                 drop = volts if ground else supply - volts
                 points.append((x, y, drop, row.get("Instance", "").replace("\\", "")))
@@ -61,6 +61,74 @@ def read_outlines(path, points):
         fail(f"cannot read {path}: {error}")
     if not outlines:
         fail(f"{path} holds no macro outline")
+    return outlines
+
+
+def read_def_outlines(def_path, lef_paths, points):
+    """Outline of each placed macro of the LEF files, from a DEF, with its instance's drop."""
+    sizes = {}
+    for lef in lef_paths:
+        master = None
+        try:
+            with open(lef) as handle:
+                for line in handle:
+                    words = line.split()
+                    if words[:1] == ["MACRO"] and len(words) > 1:
+                        master = words[1]
+                    elif master and words[:1] == ["SIZE"] and len(words) > 3:
+                        sizes[master] = (float(words[1]), float(words[3]))
+                        master = None
+        except (OSError, ValueError) as error:
+            fail(f"cannot read a macro size from {lef}: {error}")
+    if not sizes:
+        fail(f"no macro size in {' '.join(lef_paths)}")
+
+    # Read the COMPONENTS statements, which may run over several lines
+    units = None
+    statements = []
+    try:
+        with open(def_path) as handle:
+            inside = False
+            text = ""
+            for line in handle:
+                words = line.split()
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) > 3:
+                    units = float(words[3])
+                elif words[:1] == ["COMPONENTS"]:
+                    inside = True
+                elif words[:2] == ["END", "COMPONENTS"]:
+                    break
+                elif inside:
+                    text += " " + line
+                    if ";" in line:
+                        statements.append(text.split())
+                        text = ""
+    except OSError as error:
+        fail(f"cannot read {def_path}: {error}")
+    if units is None:
+        fail(f"{def_path} gives no units")
+
+    outlines = []
+    for words in statements:
+        if len(words) < 3 or words[0] != "-" or words[2] not in sizes:
+            continue
+        name = words[1].replace("\\", "")
+        if "(" not in words:
+            fail(f"{def_path}: {name} is not placed")
+        at = words.index("(")
+        try:
+            x = float(words[at + 1]) / units
+            y = float(words[at + 2]) / units
+        except (IndexError, ValueError):
+            fail(f"{def_path}: unreadable placement of {name}")
+        width, height = sizes[words[2]]
+        if words[at + 4] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if name not in points:
+            fail(f"{def_path}: {name} has no voltage")
+        outlines.append(([x, y, x + width, y + height], points[name]))
+    if not outlines:
+        fail(f"{def_path} places no macro of {' '.join(lef_paths)}")
     return outlines
 
 
@@ -112,7 +180,12 @@ def main():
     parser.add_argument("--limit-pct", type=float,
                         help="limit in percent of the supply: outlined on the map and marked on the scale")
     parser.add_argument("--macros", help="macro outlines (scripts/ir_network.tcl), each filled with its instance's drop")
+    parser.add_argument("--def", dest="def_file",
+                        help="placed layout whose macros of the --lef files are each filled with the instance's drop")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEF files of the macros that --def places")
     args = parser.parse_args()
+    if bool(args.def_file) != bool(args.lef):
+        fail("--def and --lef go together")
 
     # Bin the pins into tiles, keeping the worst drop of each
     points = read_points(args.voltage_csv, args.supply, args.ground)
@@ -131,12 +204,16 @@ def main():
         mark(x, y, drop)
 
     # A macro is one instance to the solver: fill its outline with that drop
+    by_name = {name: drop for _, _, drop, name in points}
+    outlines = []
     if args.macros:
-        by_name = {name: drop for _, _, drop, name in points}
-        for (x0, y0, x1, y1), drop in read_outlines(args.macros, by_name):
-            for column in range(int(x0 / args.tile), int(x1 / args.tile) + 1):
-                for row in range(int(y0 / args.tile), int(y1 / args.tile) + 1):
-                    mark((column + 0.5) * args.tile, (row + 0.5) * args.tile, drop)
+        outlines += read_outlines(args.macros, by_name)
+    if args.def_file:
+        outlines += read_def_outlines(args.def_file, args.lef, by_name)
+    for (x0, y0, x1, y1), drop in outlines:
+        for column in range(int(x0 / args.tile), int(x1 / args.tile) + 1):
+            for row in range(int(y0 / args.tile), int(y1 / args.tile) + 1):
+                mark((column + 0.5) * args.tile, (row + 0.5) * args.tile, drop)
 
     # Colour each tile by its drop against the full scale; tiles without pins stay dark
     full_scale = args.full_scale_pct / 100.0 * args.supply
