@@ -602,25 +602,101 @@ the top's cells) and 0.9% inside a lane.
 Every SRAM is counted as accessed every cycle at its figure in the memory table.
 That gives 2 x 3.0 + 4 x 4.5 = 24 mW a lane and 4 x 5.0 + 2.0 = 22 mW at the
 top, 118 mW in all, and these are estimates. Cell power comes from the power
-virus (``+test=virus``), simulated on the final netlist, because a statistical
-stand-in for activity misses what a real workload does. The reference overview
-of the power-integrity tool pipeline makes this point in its stage on estimating
-the current and in its section "Where the methodology stops". The virus drives
-all lanes at their full rate with one list depth, lists of 12 entries and 16-bit
-values that alternate between 0x5555 and 0xAAAA every value word, in opposite
-phase on neighbouring lanes and in the two value beats of a page, and egress is
-not stalled. Deeper nesting or 32-bit values would hold the lanes' output below
-their input rate, and nulls toggle fewer bits.
-It is chosen as the worst case rather than a typical load, in the way the
-section "Determining worst-case excitation test pattern" of *What is enough?
-VDDQ Package Power Integrity Analysis with a DDR4 PHY* chooses its stimulus. The
-virus must draw at least the sustained workload's cell power.
+virus below, simulated on the final netlist, because a statistical stand-in for
+activity misses what a real workload does. The reference overview of the
+power-integrity tool pipeline makes this point in its stage on estimating the
+current and in its section "Where the methodology stops".
 
 The crossbars and prefix adders draw the most current under the busiest M5 and
 M6 routing, and every strap there costs them tracks. Hot spots are therefore
 cleared from the IR map, by straps, vias and spreading the trunk's buffers, with
 timing held, and not by adding straps everywhere. The IR maps at virus power
 before and after these fixes are kept with the run records.
+
+Power virus
+~~~~~~~~~~~
+
+The requirements define the power virus (``+test=virus``): all lanes are driven
+as fast as the streams carry, with four-deep nesting, alternating null and
+present entries and alternating value patterns, and egress is never stalled.
+It is chosen as the worst case rather than a typical load, in the way the
+section "Determining worst-case excitation test pattern" of *What is enough?
+VDDQ Package Power Integrity Analysis with a DDR4 PHY* chooses its stimulus. The
+virus must draw at least the sustained workload's cell power.
+
+The testbench reads the definition as follows. Each lane takes one column with
+four list depths, in which every list and every leaf may be null. At every depth
+and at the leaf the entries alternate between null and present in column order,
+so half of the lists at each depth and half of the leaf slots are null. A null
+list is a single pair, which appends an offset and a validity bit at its depth
+and no leaf slot. The four columns are sent at once, one beat of each lane in
+turn, and ``m_axis_tready`` stays at 1.
+
+The choices that the definition leaves open are made for the most switching
+while every lane keeps its full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Choice
+     - Value
+     - Reason
+   * - list lengths
+     - 3, 5, 7 and 11 entries, from the outermost depth in
+     - Short lists add offsets, which keep the offset packers, output staging
+       and egress busy. A lane stalls when several of its streams complete a
+       word in one cycle, and equal outer lengths make the offsets of the four
+       depths do so together: with 2, 2, 2 and 12 the block retired 23.7 pairs
+       a cycle. Longer innermost lists switch less.
+   * - value width
+     - 16 bits
+     - At 32 bits the lanes' output holds the block to about 20 pairs a cycle.
+   * - thresholds
+     - ``def_valid`` 1, 3, 5, 7, ``def_elem`` 2, 4, 6, 7, D = 8
+     - A null leaf (d = 7) and a present one (d = 8) differ in every bit of d.
+       Lists at depth 4 are then never empty, which the definition does not
+       need.
+   * - pages
+     - 64 pairs, each followed by its values in one VALUES beat
+     - Every lane takes four beats in 16 cycles, so the ingress carries a beat
+       in nearly every cycle.
+   * - value phases
+     - 0x5555 and 0xAAAA, flipped every eight values (one value word) from the
+       start of each page; pages in the phases 0, 1, 1, 0 in turn
+     - Each entry of a lane's value queue is inverted every time it is written.
+   * - lane phases
+     - neighbouring lanes in opposite phase for values and for nulls; stream
+       bases at 0x5555_0000 and 0xAAAA_0000 in turn
+     - The broadcast bus carries the lanes' beats in turn, and the egress their
+       lines and addresses.
+   * - column length
+     - 40,960 pairs a lane, a window of about 5,300 cycles
+     - Activity rises along a column as its offsets widen. The netlist
+       simulation of the window takes a few minutes.
+
+The power check (``make check-power``) simulates both runs on the final netlists
+and prices each over its own traffic window, from the first START accepted to
+the last summary line, at TT. The figures below come from the netlists of the
+lane's second whole sign-off run and of the top after its third timing ECO and
+grid ECO. Each run retires the same pairs a cycle there as on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pairs a cycle
+     - Cell power
+   * - ``+test=virus``
+     - 30.76
+     - 163.97 mW
+   * - ``+test=sustained``
+     - 30.12
+     - 157.85 mW
+
+A one-depth stimulus without nulls (``+test=flat_virus``) drew 188.98 mW on the
+same netlists, but it lies outside the definition and is kept only as a run at
+the full rate.
 
 Test
 ----
