@@ -13,3 +13,6 @@ built in ASAP7 at 1.125 GHz as four lane partitions and a top.
   fixes and the runs that cover them.
 - `Integration notes <integration.rst>`_ are for the chip team that places the
   block.
+- `Static IR drop <ir.rst>`_ gives the power grid of both levels, the power
+  virus as run, the drop of each level against its share of the limit, the hot
+  spots and their fixes, and the IR maps.
