@@ -248,8 +248,9 @@ The power virus is the testbench run ``+test=virus``. It drives the stimulus
 that the block's requirements define. Every lane runs as fast as its output
 stream carries, with four depths of nesting, null and present entries
 alternating, alternating value patterns and egress never stalled. The
-definition leaves the list lengths, the value width and the phases of the
-patterns and of the lanes free, to be chosen for the most switching.
+definition leaves the list lengths, the value width, the thresholds, the
+pages and the phases of the patterns and of the lanes free, to be chosen for
+the most switching while every lane keeps its full rate.
 
 The power and IR figures on this page were taken with the first virus to this
 definition (commit 1e4e112). That virus drew less cell power than the
@@ -298,10 +299,10 @@ power and IR at either level.
      - 163.97 against 157.85 mW (ratio 1.039)
 
 The last row comes from the project's power check on the final netlists
-(``make check-power``), which reads both runs over their traffic windows, as
-commit 1b1941c records it. The one-depth run that the specification's section
-"Power grid and IR" still describes is now ``+test=flat_virus``, which is not
-the power virus. The runs "lane second" and "top final" used it.
+(``make check-power``), which prices both runs over their traffic windows. The
+specification's section "Power virus" gives the reason for each revised choice.
+The runs "lane second" and "top final" used the earlier one-depth stimulus,
+now ``+test=flat_virus``, which lies outside the definition.
 
 Sign-off takes the power of the final netlist with extracted parasitics at TT,
 averaged over the whole simulation (2,513.6 ns in the lane virus run), and
