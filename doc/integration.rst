@@ -190,37 +190,27 @@ That gives 63 bumps for each rail. M9 covers the block in 1.8 um straps of VDD
 and VSS in turn, 3 um apart, and each bump's 16 um pad lands on the straps of
 its own rail under it.
 
-.. note::
-
-   The power and IR figures in this section come from the power virus as it
-   stood for the two whole sign-off runs named in each row. They will change
-   when the virus is run again, and each row must then be replaced with the
-   new run's figure.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure at virus power (TT, 0.70 V)
      - Value
      - Run
-   * - block power
-     - 393.3 mW
-     - ``top-signoff-second.rst``
-   * - each lane
-     - 71.56 mW (cells 28.5, SRAMs 43.1)
-     - ``lane-signoff-second.rst``
-   * - top's own
-     - 107.1 mW (cells 69.3, SRAMs 37.8)
-     - ``top-signoff-second.rst``
+   * - block power, as the top's IR analysis counts it
+     - 384 mW (each lane at 71.56 mW)
+     - ``top-final.rst``
+   * - each lane at the final virus
+     - 68.9 mW (SRAMs 43.2 as sign-off counts them)
+     - ``lane-signoff-third.rst``
    * - current in each rail
-     - 562 mA (702 mA at 1.25 times virus power)
-     - from 393.3 mW at 0.70 V
+     - 549 mA (686 mA at 1.25 times virus power)
+     - from 384 mW at 0.70 V
    * - mean current a bump
-     - 8.9 mA (63 bumps a rail)
-     - from 562 mA
+     - 8.7 mA (63 bumps a rail)
+     - from 549 mA
    * - cell power, virus against the sustained workload
-     - 188.98 mW against 157.85 mW
-     - ``checks-third.rst`` (flat, both netlists)
+     - 163.97 mW against 157.85 mW
+     - ``make check-power`` on the netlists before the fourth timing ECO
 
 The SRAM figures rest on typical-only macro models and on the specification's
 per-macro access power, so they are estimates. Leakage is under 1 mW at each
@@ -238,12 +228,6 @@ the two levels add along a path from a bump to a lane cell, so the 2.4% is
 shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
 0.9% inside a lane.
 
-.. note::
-
-   Like the power figures above, every drop in this table rests on the
-   present power virus and must be replaced with the figures of the next
-   virus run.
-
 .. list-table::
    :header-rows: 1
 
@@ -252,39 +236,38 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - VDD
      - VSS
      - Run
+   * - top, worst node
+     - 1.5%
+     - 1.30% (9.13 mV, descriptor SRAM)
+     - 1.30% (9.09 mV, lane 0)
+     - ``top-final.rst``
    * - top, at the lanes' pins
      - 1.5%
-     - 2.18% (15.2 mV)
-     - 2.43% (17.0 mV)
-     - ``top-grid.rst``
-   * - top's own cells
-     - 1.5%
-     - 1.16% (8.1 mV)
-     - 1.28% (9.0 mV)
-     - ``top-grid.rst``
+     - 1.08% (7.56 mV)
+     - 1.30% (9.09 mV)
+     - ``top-final.rst``
    * - inside a lane
      - 0.9%
      - 0.483% (3.38 mV)
-     - 0.498% (3.48 mV)
-     - ``lane-signoff-second.rst``
-   * - bump to lane cell, worst sum
+     - 0.467% (3.27 mV)
+     - ``lane-signoff-third.rst``
+   * - bump to lane cell, bound (worst of each level added)
      - 2.4%
-     - 2.66%
-     - 2.93%
+     - 1.78%
+     - 1.77%
      - sum of the rows above
    * - the same at 1.25 times virus power
      - 3%
-     - 3.33%
-     - 3.66%
+     - 2.23%
+     - 2.21%
      - scaled
 
 Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
 (package, bumps and the chip's own supply network) therefore belongs to the
-chip and is not part of the block's 3%. At present the block leaves you no
-share of its own budget: the sum inside it is over 3% at 1.25 times virus
-power, by 0.33% on VDD and 0.66% on VSS, all of it in the top's drop to the
-lanes. Until this item is closed, any drop that the chip adds ahead of the
-bumps comes on top of a block that is already over its own 3%.
+chip and is not part of the block's 3%. At 1.25 times virus power the block
+uses at most 2.23% of its 3% per rail, which leaves about 0.77% (5.4 mV) to
+the chip on each rail. The static analysis at both levels is described in
+``ir.rst``.
 
 Scan
 ----
@@ -373,7 +356,7 @@ are estimates. None of the views is kept in the repository.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure.
+These items are still open.
 
 .. list-table::
    :header-rows: 1
@@ -382,22 +365,10 @@ Each item stands in ``signoff/pending`` with its figure.
      - Figure
      - What it means for you
      - Run
-   * - top's static IR drop at the lanes
-     - 2.18% VDD, 2.43% VSS against 1.5% at virus power
-     - no share of the 3% is left to the chip (see "IR drop")
-     - ``top-grid.rst``
-   * - top's setup at SS, one end
-     - -0.4 ps (flat timing across the hierarchy: -6.3 ps)
-     - the path from ``s_axis_tdest[0]`` to the register of ``s_axis_tready``
-       needs 0.4 ps more than the 355 ps budget leaves
-     - ``top-signoff-second.rst``, ``checks-third.rst``
-   * - clock-pin slew at TT on four registers of one gather
-     - 61.3 ps against ASAP7's 60 ps
-     - none at the ports
-     - ``top-signoff-second.rst``
-   * - power and IR at the new power virus
-     - not yet run
-     - the figures under "Power and bumps" and "IR drop" will change
+   * - whole sign-off runs on the final state of each level
+     - not run; the kit's DRC deck and LVS not finished on the final top
+     - the checks that ran on the final layouts passed (``top-final.rst``,
+       ``lane-signoff-third.rst``)
      -
    * - current of single bumps
      - not extracted

@@ -240,6 +240,16 @@ command from the repository's root.
      - the final layouts of the third timing ECO
      - ``make checks``
      - "Project checks on the final layouts"
+   * - lane virus2
+     - the lane's final layout, final virus
+     - ``signoff run signoff/nra_lane.toml --only power,ir --out
+       build/signoff/nra_lane_virus2``
+     - "Lane: sign-off with the new bench"
+   * - top final b
+     - ``final``, fourth timing ECO and the full grid ECO, final virus
+     - ``signoff run signoff/nra.toml --only slack,electrical,ir,routing,drc,lvs
+       --out build/signoff/nra_final_b``
+     - "Top: checks on the final layout"
 
 Power virus
 -----------
@@ -582,6 +592,10 @@ layout ends, add its row to the table.
      - top eco4 slack
      - +5.0 (``beat_lane[0]``)
      - +15.8
+   * - ``final``, fourth timing ECO and the full grid ECO
+     - top final b
+     - +31.3 (``m_axis_tlast``)
+     - +13.3 (shift), +15.8 (func)
 
 IR maps
 -------
@@ -638,19 +652,48 @@ macros' LEF files::
      --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef \
            $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef
 
+Figures at the final virus
+--------------------------
+
+With the final virus and the final layouts, the two levels read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - top
+     - 384 mW (lanes at 71.56 mW each)
+     - 1.30% (9.13 mV, descriptor SRAM); lanes 7.56 mV
+     - 1.30% (9.09 mV, lane 0)
+     - 1.5%
+     - top final b
+   * - lane
+     - 68.9 mW
+     - 0.483% (3.38 mV)
+     - 0.467% (3.27 mV)
+     - 0.9%
+     - lane virus2
+
+Added worst to worst, the bound from a bump to a lane cell is 1.78% on VDD and
+1.77% on VSS at virus power, or 2.23% and 2.21% at 1.25 times virus power,
+against 3%.
+
 Not yet checked
 ---------------
 
-* The whole sign-off run on the final layout, the grid ECO on the fourth timing
-  ECO, has not finished. Its IR and timing figures join the tables above when
-  it does. The router's checker and the kit's DRC deck have not run on
-  ``ir1``.
-* Power and IR at the revised virus (commit 1b1941c) have not been run at
-  either level. Run "lane virus" and "top ir1" again with it and replace the
-  figures on this page. The revised virus draws 7.8% more cell power than the
-  one used here in the power check.
-* No top run has counted the lanes at the lane virus power. The top's
-  figures rest on 71.6 mW a lane, which is higher.
+* The kit's DRC deck, LVS and the router's check had not finished on the final
+  top layout at the time of writing, so the grid ECO's new straps have not been
+  through either deck.
+* The top counts each lane at the 71.6 mW of the lane's previous whole run,
+  above its 68.9 mW at the final virus, so its drop at the lanes errs on the
+  safe side.
+* The maps of the top after the fix are drawn from ``ir1``, whose grid is that
+  of the final layout on the third timing ECO's netlist.
 * The lane's parasitics are extracted without the top's metal. The M7 straps
   above a lane, now up to four times as dense, add capacitance to the lane's
   M6 wires that neither level's timing counts, and no run has measured it.

@@ -196,3 +196,33 @@ Each run that decided something has a record beside this table.
      -
      - 301,592 die
      - ``top-ir-paths.rst``
+   * - top after its fourth timing ECO (``eco4a``), slack, electrical and clocks
+     - nra
+     - GDS, slack, electrical, clocks
+     - +5.0 (SS, extracted)
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0 (router)
+     - 301,592 die
+     - ``top-fix.rst``
+   * - lane with the new bench, whole sign-off stopped by a full disk
+     - nra_lane
+     - GDS, 26 checks passed, timing audits unfinished
+     - slack passed (layout of bf1a7f4)
+     - 0
+     - slack passed
+     - 0
+     - deck clean
+     - 32,170 die
+     - ``lane-signoff-third.rst``
+   * - top final layout (grid ECO on the fourth timing ECO), checks by part
+     - nra
+     - GDS, slack, electrical, gate-level bench, power, IR
+     - +31.3 (SS, extracted)
+     - 0
+     - +13.3 (FF, shift)
+     - 0
+     - deck not finished
+     - 301,592 die
+     - ``top-final.rst``
