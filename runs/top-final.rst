@@ -91,7 +91,7 @@ Not finished
 At the time of writing, ``nra_final_b`` had not finished the kit's DRC deck
 (93 of 616 windows after 75 minutes), the router's check or LVS, so the grid
 ECO's new M7 and M8 straps have not been through either deck on this layout.
-Its ``ir`` verdict line had not been printed either. The timing audits (sdc,
+Its ``ir`` check passed (``PASS  ir  2 of 2 items passed, 6083 s``). The timing audits (sdc,
 constrained, exceptions), clocks, and the function and logic checks were not
 run on this layout; clock-pin slew and port skew passed on the fourth ECO's
 first layout (``top-fix.rst``), whose clock tree is the same.
