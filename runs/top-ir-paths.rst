@@ -308,5 +308,14 @@ Not checked
 -----------
 
 The layout ``ir1`` was built from the third timing ECO, as ``final`` was; the
-flow now takes the grid ECO from the fourth. The router's checker and the
-kit's DRC deck on ``ir1``, and its timing, are still to be run.
+flow now takes the grid ECO from the fourth, and ``make top-grid`` lays the
+new straps by default. ``signoff run signoff/nra.toml --only routing,drc -j 4
+-D variant=ir1`` did not finish while other runs shared the machine: one run
+was stopped by a signal from outside, one by the kernel when memory ran out,
+and a DRC-only run by a full disk. The last run had not finished when this
+record was written, at a pace of about one DRC window of 616 a minute. So the router's checker and the kit's DRC deck have not judged the
+new M7 straps, their cuts onto the lanes' pins, or the 1.2 um M8 straps and
+their cut arrays, and timing with the added M8 over the band's M7 wires in
+the southwest corner has not been run. The drop was not measured again on
+``final`` at the new virus power, so the before and after figures differ in
+the top's own power as well as in the grid.
