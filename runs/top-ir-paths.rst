@@ -309,13 +309,17 @@ Not checked
 
 The layout ``ir1`` was built from the third timing ECO, as ``final`` was; the
 flow now takes the grid ECO from the fourth, and ``make top-grid`` lays the
-new straps by default. ``signoff run signoff/nra.toml --only routing,drc -j 4
--D variant=ir1`` did not finish while other runs shared the machine: one run
-was stopped by a signal from outside, one by the kernel when memory ran out,
-and a DRC-only run by a full disk. The last run had not finished when this
-record was written, at a pace of about one DRC window of 616 a minute. So the router's checker and the kit's DRC deck have not judged the
-new M7 straps, their cuts onto the lanes' pins, or the 1.2 um M8 straps and
-their cut arrays, and timing with the added M8 over the band's M7 wires in
-the southwest corner has not been run. The drop was not measured again on
-``final`` at the new virus power, so the before and after figures differ in
-the top's own power as well as in the grid.
+new straps by default. In ``signoff run signoff/nra.toml --only routing,drc
+-j 4 -D variant=ir1`` the router's checker passed on the new straps and cuts::
+
+   PASS  routing      6 of 6 items passed, 6236 s
+
+Its DRC part did not finish while other runs shared the machine. An earlier
+run was stopped by a signal from outside, one by the kernel when memory ran
+out, and a DRC-only run by a full disk, and the last one had reached about 100
+of its 616 windows when this record was written. So the kit's DRC deck has
+not judged the new M7 straps, their cuts onto the lanes' pins, or the 1.2 um
+M8 straps and their cut arrays. Timing with the added M8 over the band's M7
+wires in the southwest corner has not been run. The drop was not measured
+again on ``final`` at the new virus power, so the before and after figures
+differ in the top's own power as well as in the grid.
