@@ -316,10 +316,16 @@ new straps by default. In ``signoff run signoff/nra.toml --only routing,drc
 
 Its DRC part did not finish while other runs shared the machine. An earlier
 run was stopped by a signal from outside, one by the kernel when memory ran
-out, and a DRC-only run by a full disk, and the last one had reached about 100
-of its 616 windows when this record was written. So the kit's DRC deck has
+out, and a DRC-only run by a full disk. The last one had reached about 100 of
+its 616 windows in two hours and was stopped, since it could not end in time,
+to make room for the timing run. So the kit's DRC deck has
 not judged the new M7 straps, their cuts onto the lanes' pins, or the 1.2 um
-M8 straps and their cut arrays. Timing with the added M8 over the band's M7
-wires in the southwest corner has not been run. The drop was not measured
-again on ``final`` at the new virus power, so the before and after figures
-differ in the top's own power as well as in the grid.
+M8 straps and their cut arrays.
+
+Timing is held. ``signoff run signoff/nra.toml --only slack -j 4 -D
+variant=ir1`` gives the same single setup miss as on ``final``, which the
+fourth timing ECO takes up, and the same hold slack::
+
+   FAIL  slack        62 of 63 items passed, 1848 s
+           fail setup/func/SS: -0.000381 ns (at least 0), s_axis_tdest[0] to u_ingress.s_axis_tready$_DFF_P_/D; 1 of 45445 endpoints miss, by 0.000381 ns in all
+   figures: period_ns=0.889 setup_slack_ns=-0.000381 hold_slack_ns=0.015835
