@@ -75,8 +75,9 @@ lane's grid is needed.
 The drop by part
 ----------------
 
-Each cell gives the drop in mV before / after the fix, from the whole run on
-``final`` (393.3 mW) and the IR-only run on ``ir1`` (376.4 mW).
+Each cell gives the drop in mV before / after the fix, from the second whole
+run on the earlier ``final`` (third timing ECO and the first grid ECO, 393.3
+mW) and the IR-only run on ``ir1`` (376.4 mW).
 
 .. list-table:: VDD
    :header-rows: 1
@@ -261,14 +262,17 @@ Result
            fail pending/drop/VDD: nothing fails under the pending row nra:ir:drop/VDD: remove the row
            fail pending/drop/VSS: nothing fails under the pending row nra:ir:drop/VSS: remove the row
 
-Both drops pass. The two failures are the pending rows of the old layout,
-which go when ``final`` is built again with this grid.
+Both drops pass. The two failures were the pending rows of the earlier
+layout, since taken out. ``final`` has since been built again from the fourth
+timing ECO with this grid, and an IR-only run on it (``-D variant=final``, 384
+mW) read 1.30% on VDD (9.13 mV, descriptor SRAM) and 1.30% on VSS (9.09 mV,
+lane 0), with the lanes and the SRAM within 0.1 mV of ``ir1``.
 
 .. list-table::
    :header-rows: 1
 
    * - Worst drop at virus power
-     - Before (``final``, whole run)
+     - Before (earlier ``final``, whole run)
      - After (``ir1``, IR only)
    * - VDD, whole net
      - 2.18% (15.2 mV, lane 0)
@@ -329,3 +333,7 @@ fourth timing ECO takes up, and the same hold slack::
    FAIL  slack        62 of 63 items passed, 1848 s
            fail setup/func/SS: -0.000381 ns (at least 0), s_axis_tdest[0] to u_ingress.s_axis_tready$_DFF_P_/D; 1 of 45445 endpoints miss, by 0.000381 ns in all
    figures: period_ns=0.889 setup_slack_ns=-0.000381 hold_slack_ns=0.015835
+
+The earlier grid was not analysed again at the new virus power, as its layout
+has been replaced, so the before and after figures differ in the top's own
+power as well as in the grid.
