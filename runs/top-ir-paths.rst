@@ -311,7 +311,7 @@ drop of its instance.
 Not checked
 -----------
 
-The layout ``ir1`` was built from the third timing ECO, as ``final`` was; the
+The layout ``ir1`` was built from the third timing ECO, as the earlier ``final``; the
 flow now takes the grid ECO from the fourth, and ``make top-grid`` lays the
 new straps by default. In ``signoff run signoff/nra.toml --only routing,drc
 -j 4 -D variant=ir1`` the router's checker passed on the new straps and cuts::
@@ -327,7 +327,7 @@ not judged the new M7 straps, their cuts onto the lanes' pins, or the 1.2 um
 M8 straps and their cut arrays.
 
 Timing is held. ``signoff run signoff/nra.toml --only slack -j 4 -D
-variant=ir1`` gives the same single setup miss as on ``final``, which the
+variant=ir1`` gives the same single setup miss as the earlier ``final``, which the
 fourth timing ECO takes up, and the same hold slack::
 
    FAIL  slack        62 of 63 items passed, 1848 s
