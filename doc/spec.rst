@@ -586,7 +586,16 @@ Power grid and IR
 Lanes route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power. The lane grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps
 are its supply pins. M5 straps also run over each SRAM's M4 supply pins. The top
-adds M7 straps that land on the lanes' M6 pins, then M8 and M9. VDD and VSS bumps
+adds M7 straps that land on the lanes' M6 pins, then M8 and M9. Over each lane
+the M7 straps stand in VDD and VSS pairs, one pair beside the middle of the
+lane's supply pins and further pairs on a 2.7 um pitch, with cut arrays at every
+crossing of a pin, because the drop along each pin's M6 stub from the nearest
+M7 crossing to the pin's middle held most of the lanes' share. The top routes
+no signals over the lanes, so these straps cost no tracks. Fourteen further VDD
+straps on M8 lie within 50 um of the descriptor SRAM, where its supply drop
+was highest. The widths, pitches and cut arrays of both levels, and the
+measured drop in each part of the path, are in the user guide's chapter on
+static IR drop. VDD and VSS bumps
 lie on a 50 um grid over the whole block and alternate along each column and
 across each row, so every column carries both rails. M9 covers the block in 1.8 um
 straps of the two rails in turn, 3 um apart, and M8 runs across them. Sign-off
