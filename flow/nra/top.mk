@@ -198,6 +198,24 @@ top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_RESULTS)/3_place.def
 
 # ---------------------------------------------------------------------------
+# Sign-off runs as steps of make signoff (scripts/signoff_step.py): a run is
+# kept when its report is newer than its layout and the run was accepted, so
+# that make signoff goes on from the last step that ended. The slack runs
+# between timing ECO rounds may fail in slack and electrical, whose misses
+# the next round reads; any other failure, or a check that could not run,
+# stops make. SIGNOFF_FLAGS goes to the two whole runs (--record, say).
+SIGNOFF_STEP := python3 scripts/signoff_step.py
+SIGNOFF_FLAGS ?=
+SIGNOFF_INPUTS := design.json designs/$(LANE).json signoff/$(TOP).toml signoff/$(LANE).toml \
+  $(wildcard constraints/*.sdc)
+
+# $(1) variant, $(2) folder of the run
+define signoff_slack
+$(SIGNOFF_STEP) --out $(2) --after $(TOP_BUILD)/results/asap7/$(TOP)/$(1)/6_final.gds \
+	  --may-fail slack,electrical -- signoff run signoff/$(TOP).toml --only slack,electrical -j 6 -D variant=$(1)
+endef
+
+# ---------------------------------------------------------------------------
 # Timing ECO on the routed top
 # ---------------------------------------------------------------------------
 
@@ -233,7 +251,7 @@ TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 
 # Slack and electrical checks of the routed top, with its extracted wires
 top-slack:
-	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out $(TOP_SLACK_OUT) -D variant=base
+	$(call signoff_slack,base,$(TOP_SLACK_OUT))
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
@@ -339,22 +357,24 @@ signoff:
 	$(MAKE) --no-print-directory lane-route
 	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
-	signoff run signoff/$(LANE).toml -j 6 --out build/signoff/$(LANE)
+	$(SIGNOFF_STEP) --out build/signoff/$(LANE) --after $(LANE_ECO_RESULTS)/6_final.gds $(SIGNOFF_INPUTS) \
+	  -- signoff run signoff/$(LANE).toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-slack TOP_SLACK_OUT=build/signoff/$(TOP)_slack
 	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=base TOP_ECO_VARIANT=eco TOP_SLACK_OUT=build/signoff/$(TOP)_slack
-	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco_slack -D variant=eco
+	$(call signoff_slack,eco,build/signoff/$(TOP)_eco_slack)
 	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 \
 	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco_slack TOP_ECO_PORTS=1
-	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco2_slack -D variant=eco2
+	$(call signoff_slack,eco2,build/signoff/$(TOP)_eco2_slack)
 	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 \
 	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco2_slack TOP_ECO_PORTS=1 \
 	  TOP_ECO_TEST_BUFFER=BUFx4f_ASAP7_75t_SL TOP_ECO_SWAP_MARGIN=30 TOP_ECO_TDO_DELAYS=3
-	signoff run signoff/$(TOP).toml --only slack,electrical -j 6 --out build/signoff/$(TOP)_eco3_slack -D variant=eco3
+	$(call signoff_slack,eco3,build/signoff/$(TOP)_eco3_slack)
 	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco3 TOP_FIX_VARIANT=eco4 TOP_FIX_SLACK=build/signoff/$(TOP)_eco3_slack
 	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco4
-	signoff run signoff/$(TOP).toml -j 6 --out build/signoff/$(TOP)
+	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_GRID_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
+	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # ---------------------------------------------------------------------------
