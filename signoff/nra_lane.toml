@@ -4,10 +4,16 @@ design = "designs/nra_lane.json"
 # time-out stopped the third
 patience = 6
 
+# The lane after its routing ECO (eco), or a copy of it with the top's supply
+# metal above it (eco_topmetal, from scripts/lane_top_metal.py) to see what
+# that metal costs the lane's timing
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/nra_lane/synth/nra_lane.v"
-def = "build/nra_lane/results/asap7/nra_lane/eco/6_final.def"
-gds = "build/nra_lane/results/asap7/nra_lane/eco/6_final.gds"
+def = "build/nra_lane/results/asap7/nra_lane/$layout/6_final.def"
+gds = "build/nra_lane/results/asap7/nra_lane/$layout/6_final.gds"
 
 # Modes
 [[mode]]
