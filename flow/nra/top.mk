@@ -386,8 +386,10 @@ HANDOFF := build/views
 HANDOFF_TOP := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
 HANDOFF_LANE := $(LANE_BUILD)/results/asap7/$(LANE)/eco
 HANDOFF_LIBS_slow := $(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)
+HANDOFF_LIBS_typical := $(subst _SS_,_TT_,$(LANE_SS_LIBS)) $(TOP_MACRO_LIBS) $(call lane_view_lib,typical)
 HANDOFF_LIBS_fast := $(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)
 HANDOFF_SPEF_slow := SS
+HANDOFF_SPEF_typical := TT
 HANDOFF_SPEF_fast := FF
 
 # $(1) corner
@@ -405,7 +407,10 @@ views:
 	mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $(HANDOFF_TOP)/6_1_fill.sdc > $(HANDOFF)/$(TOP)_views.sdc
 	$(call top_view,slow)
+	$(call top_view,typical)
 	$(call top_view,fast)
+	cp $(HANDOFF_TOP)/6_final.odb $(HANDOFF)/$(TOP).odb
+	cp $(HANDOFF_LANE)/6_final.odb $(HANDOFF)/$(LANE).odb
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/$(TOP).gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(HANDOFF_LANE)/6_final.gds $(HANDOFF)/$(LANE).gds
