@@ -9,8 +9,9 @@ The behaviour at every port is specified in Interface, and the sizes and
 budgets below are derived in the specification. Each measured figure names the
 run record under ``runs/`` that it comes from.
 
-The block is not signed off yet. The open items at the end of this page say
-what is still missing and how far each one is from its limit.
+Both levels pass the sign-off command's whole run under its release bars
+(SIGNOFF PASS, ``signoff-release.rst``). The open items at the end of this page
+say what is still missing.
 
 Pins
 ----
@@ -197,11 +198,11 @@ its own rail under it.
      - Value
      - Run
    * - block power, as the top's IR analysis counts it
-     - 384 mW (each lane at 71.56 mW)
-     - ``top-final.rst``
+     - 383.7 mW (each lane at 71.56 mW, from the lane's previous whole run)
+     - ``signoff-release.rst``
    * - each lane at the final virus
      - 68.9 mW (SRAMs 43.2 as sign-off counts them)
-     - ``lane-signoff-third.rst``
+     - ``signoff-release.rst``
    * - current in each rail
      - 549 mA (686 mA at 1.25 times virus power)
      - from 384 mW at 0.70 V
@@ -240,7 +241,7 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - 1.5%
      - 1.30% (9.13 mV, descriptor SRAM)
      - 1.30% (9.09 mV, lane 0)
-     - ``top-final.rst``
+     - ``signoff-release.rst``
    * - top, at the lanes' pins
      - 1.5%
      - 1.08% (7.56 mV)
@@ -250,7 +251,7 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - 0.9%
      - 0.483% (3.38 mV)
      - 0.467% (3.27 mV)
-     - ``lane-signoff-third.rst``
+     - ``signoff-release.rst``
    * - bump to lane cell, bound (worst of each level added)
      - 2.4%
      - 1.78%
@@ -365,11 +366,15 @@ These items are still open.
      - Figure
      - What it means for you
      - Run
-   * - whole sign-off runs on the final state of each level
-     - not run; the kit's DRC deck and LVS not finished on the final top
-     - the checks that ran on the final layouts passed (``top-final.rst``,
-       ``lane-signoff-third.rst``)
+   * - one ``make signoff`` from a clean checkout
+     - not run (about fifteen hours)
+     - the layouts were built stage by stage and signed off as built; a
+       rebuild from the repository alone has not been shown
      -
+   * - lane power at the top
+     - each lane counted at 71.56 mW, against 68.9 mW at the final virus
+     - the top's power and drop at the lanes are slightly pessimistic
+     - ``signoff-release.rst``
    * - current of single bumps
      - not extracted
      - plan the package with the mean per bump

@@ -686,17 +686,20 @@ against 3%.
 Not yet checked
 ---------------
 
-* The kit's DRC deck, LVS and the router's check had not finished on the final
-  top layout at the time of writing, so the grid ECO's new straps have not been
-  through either deck.
+The kit's DRC deck, LVS and the router's check passed on the final top
+layout, new straps included, in the release run (``runs/signoff-release.rst``).
+What follows is still open or only estimated.
+
 * The top counts each lane at the 71.6 mW of the lane's previous whole run,
   above its 68.9 mW at the final virus, so its drop at the lanes errs on the
   safe side.
 * The maps of the top after the fix are drawn from ``ir1``, whose grid is that
   of the final layout on the third timing ECO's netlist.
-* The lane's parasitics are extracted without the top's metal. The M7 straps
-  above a lane, now up to four times as dense, add capacitance to the lane's
-  M6 wires that neither level's timing counts, and no run has measured it.
+* The lane's parasitics for sign-off are extracted without the top's metal.
+  One run with the top's M7 to M9 supply wires added above ``u_lane0``, the
+  lane with the most M7 over it, measured +0.35% of wire capacitance and 0.4 ps
+  less setup slack, with slack and electrical still passing
+  (``runs/lane-top-metal.rst``).
 * The current of single bumps has not been taken from the solver's files.
 * All SRAM power rests on typical-only views and the specification's access
   figures, so every drop on this page is an estimate.

@@ -226,3 +226,43 @@ Each run that decided something has a record beside this table.
      - deck not finished
      - 301,592 die
      - ``top-final.rst``
+   * - lane under the top's supply metal (``eco_topmetal``), slack and electrical
+     - nra_lane
+     - GDS, slack, electrical
+     - +28.8 (SS, extracted)
+     - 0
+     - +7.6 (FF)
+     - 0
+     -
+     - 32,170 die
+     - ``lane-top-metal.rst``
+   * - lane, whole sign-off with the release bars (commit 1659236)
+     - nra_lane
+     - GDS, SIGNOFF PASS
+     - +29.1 (SS, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (deck and router)
+     - 32,170 die
+     - ``signoff-release.rst``
+   * - top, whole sign-off with the release bars (commit 1659236)
+     - nra
+     - GDS, SIGNOFF PASS
+     - +31.3 (SS, extracted)
+     - 0
+     - +13.3 (FF, shift)
+     - 0
+     - 0 (deck and router)
+     - 301,592 die
+     - ``signoff-release.rst``
+   * - own checks on the release runs' views
+     - both
+     - checks
+     - +25.6 (flat, SS)
+     - 0
+     - +4.6 (flat, FF)
+     -
+     -
+     -
+     - ``checks-release.rst``
