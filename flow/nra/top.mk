@@ -351,14 +351,26 @@ $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, ECOs included, then sign-off and
 # the project's own checks. Each timing ECO round reads the wires and port
-# budgets of a slack run on the round before. Outside CI: ten hours or more.
-.PHONY: signoff
+# budgets of a slack run on the round before. The lane's whole run goes beside
+# the top's flow. Outside CI: ten hours or more, and a run that stops goes on
+# from its last finished step when started again.
+.PHONY: signoff signoff-lane-run signoff-top-layout
 signoff:
 	$(MAKE) --no-print-directory lane-route
 	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory -j2 signoff-lane-run signoff-top-layout
+	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_GRID_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
+	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory checks
+
+# The lane's whole run, beside the top's flow, which needs only the lane's views
+signoff-lane-run:
 	$(SIGNOFF_STEP) --out build/signoff/$(LANE) --after $(LANE_ECO_RESULTS)/6_final.gds $(SIGNOFF_INPUTS) \
 	  -- signoff run signoff/$(LANE).toml -j 6 $(SIGNOFF_FLAGS)
+
+# The top from synthesis to its final layout, ECO rounds included
+signoff-top-layout:
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-slack TOP_SLACK_OUT=build/signoff/$(TOP)_slack
@@ -373,9 +385,6 @@ signoff:
 	$(call signoff_slack,eco3,build/signoff/$(TOP)_eco3_slack)
 	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco3 TOP_FIX_VARIANT=eco4 TOP_FIX_SLACK=build/signoff/$(TOP)_eco3_slack
 	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco4
-	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_GRID_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
-	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory checks
 
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels, from the final layouts and the extracted
