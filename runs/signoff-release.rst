@@ -129,9 +129,9 @@ What these runs do not show
 ---------------------------
 
 * ``make signoff`` was not run from a clean checkout. The layouts were built
-  by the flow's stages over several sessions, and no file that the flow reads
-  changed after the layouts were built, but one run from a clean checkout has
-  not confirmed that they rebuild.
+  by the flow's stages over several sessions, with the flow scripts as
+  committed then, and no run from a clean checkout has confirmed that they
+  rebuild.
 * Sign-off times the top through the lane's Liberty views, not flat. The
   project's flat timing on these two runs' netlists and wires passed
   (``make checks``; ``checks-release.rst``).
