@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """One sign-off run as a step of make signoff.
 
-    signoff_step.py --out DIR --after FILE [--after FILE ...]
+    signoff_step.py --out DIR --after FILE [FILE ...]
                     [--may-fail CHECK,CHECK] -- signoff run ARGS...
 
 The run is skipped when DIR/report.json is newer than every --after file and
@@ -53,7 +53,7 @@ def verdict_problems(report_path, may_fail):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--after", action="append", default=[])
+    parser.add_argument("--after", action="extend", nargs="+", default=[])
     parser.add_argument("--may-fail", default="")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
