@@ -355,13 +355,16 @@ $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
 # the top's flow. Outside CI: ten hours or more, and a run that stops goes on
 # from its last finished step when started again.
 .PHONY: signoff signoff-lane-run signoff-top-layout
+# The top's whole run comes last and has the machine to itself: its DRC deck
+# over 616 windows is most of it.
+SIGNOFF_TOP_CORES ?= 10
 signoff:
 	$(MAKE) --no-print-directory lane-route
 	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory -j2 signoff-lane-run signoff-top-layout
 	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_GRID_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
-	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_FLAGS)
+	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # The lane's whole run, beside the top's flow, which needs only the lane's views
