@@ -49,7 +49,9 @@ LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 LANE_LAYOUT_DONT_USE := $(filter-out SDF* ICG*,$(LANE_DONT_USE))
 
 # Stock flow on the lane's own configuration, from the repository root
-LANE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's steps in one call run in order (-j1), even under a
+# parallel make such as make signoff's.
+LANE_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(CURDIR)/$(LANE_BUILD) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=6 \
   LANE_ROOT=$(CURDIR) LANE_SDC_FILE=$(CURDIR)/$(LANE_SDC) \

@@ -103,7 +103,10 @@ TOP_TOOL_LONG_NETS := tools/top_long_nets.tcl
 TOP_LAYOUT_DONT_USE := $(LANE_DONT_USE) BUFx2_* BUFx3_*
 
 # Stock flow on the top's own configuration, from the repository root
-TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its steps in one call run in order (-j1): make signoff runs this flow
+# beside the lane's sign-off under -j2, which had merged the GDS before the
+# final DEF was written.
+TOP_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=6 \
   TOP_ROOT=$(CURDIR) TOP_SDC_FILE=$(CURDIR)/$(TOP_SDC) \
