@@ -37,6 +37,190 @@ proc touch {net} {
 remove_fillers
 global_route -start_incremental
 
+# Setup misses from an input port whose path runs far past both its ends.
+# The placer can put the gates of a port's late branch beside the logic of its
+# other branch: m_axis_tready's path to the egress clock gates, both at the
+# east edge, ran 175 um west to the port buffer by the gathers and back. Each
+# such branch is taken from the port's repeaters where they still lie near the
+# port, its gates go beside the first cell after the detour, and the pair of
+# inverters that carried it back is bypassed. Only a branch whose gates drive
+# nothing else, whose side inputs keep the given slack, and whose repeaters
+# on the way back are an even number of inverters, is moved.
+set detour_reach [expr {int($::env(FLOW_DETOUR_REACH) * 1000)}]
+set detour_side_slack $::env(FLOW_DETOUR_SIDE_SLACK)
+proc repeater {inst} {
+  return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+proc inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc out_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+}
+proc sinks {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+set detours 0
+set detour_done [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path startpoint]
+  set start_name [get_full_name $start]
+  set bterm [$block findBTerm $start_name]
+  if {$bterm eq "NULL" || [dict exists $detour_done $start_name]} continue
+  set end [get_property $path endpoint]
+  set end_name [get_full_name $end]
+  set end_inst [[sta::sta_to_db_pin $end] getInst]
+
+  # The path's cells in order, each with the pin that the path enters it by
+  set cells {}
+  set entries {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {$inst eq $end_inst} break
+    if {![llength $cells] || [lindex $cells end] ne $inst} {
+      lappend cells $inst
+      lappend entries $iterm
+    }
+  }
+
+  # The box of the two ends, widened by the reach
+  set pbox [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [inst_xy $end_inst] ex ey
+  set sx [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+  set sy [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+  set x0 [expr {min($sx, $ex) - $detour_reach}]
+  set x1 [expr {max($sx, $ex) + $detour_reach}]
+  set y0 [expr {min($sy, $ey) - $detour_reach}]
+  set y1 [expr {max($sy, $ey) + $detour_reach}]
+  set outside {}
+  foreach inst $cells {
+    lassign [inst_xy $inst] x y
+    lappend outside [expr {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1}]
+  }
+  set first [lsearch $outside 1]
+  set last [lsearch -all $outside 1]
+  set last [lindex $last end]
+  if {$first < 1 || $last >= [llength $cells] - 1} continue
+  if {[lsearch [lrange $outside $first $last] 0] >= 0} continue
+
+  # Detour: repeaters, then gates, then repeaters back
+  set detour [lrange $cells $first $last]
+  set gates {}
+  set back {}
+  set before_gates {}
+  foreach inst $detour {
+    if {[repeater $inst]} {
+      if {[llength $gates]} { lappend back $inst } else { lappend before_gates $inst }
+    } else {
+      if {[llength $back]} { set gates {}; break }
+      lappend gates $inst
+    }
+  }
+  set why ""
+  if {![llength $gates]} { set why "no gate on the detour" }
+  set inverted 0
+  foreach inst $back {
+    if {[inverter $inst]} { incr inverted }
+    if {[llength [sinks [out_net $inst]]] != 1} { set why "a repeater on the way back drives more" }
+  }
+  if {$inverted % 2} { set why "an odd number of inverters on the way back" }
+  foreach inst $gates {
+    if {[llength [sinks [out_net $inst]]] != 1} { set why "[$inst getName] drives more than the path" }
+  }
+  # The tap: the last cell near the port, as many inversions before the
+  # first gate as the repeaters between
+  set tap [lindex $cells [expr {$first - 1}]]
+  set flips 0
+  foreach inst $before_gates {
+    if {[inverter $inst]} { incr flips }
+  }
+  if {$flips % 2} {
+    # one repeater nearer the port inverts once more
+    if {$first >= 2 && [inverter $tap] && [repeater [lindex $cells [expr {$first - 2}]]]} {
+      set tap [lindex $cells [expr {$first - 2}]]
+    } else {
+      set why "no tap near the port of the right sense"
+    }
+  }
+  if {![repeater $tap]} { set why "the cell before the detour is no repeater" }
+  # Side inputs keep their slack
+  set gate_entries [lrange $entries [expr {$first + [llength $before_gates]}] [expr {$first + [llength $before_gates] + [llength $gates] - 1}]]
+  foreach inst $gates entry $gate_entries {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $entry} continue
+      set side [find_timing_paths -through [sta_pin $iterm] -path_delay max]
+      if {[llength $side] && [get_property $side slack] < $detour_side_slack} {
+        set why "side input [$inst getName]/[[$iterm getMTerm] getName] has [get_property $side slack] ns"
+      }
+    }
+  }
+  if {$why ne ""} {
+    puts [format "eco: detour on %s to %s left: %s" $start_name $end_name $why]
+    continue
+  }
+
+  # Rewire: the first gate from the tap, the gates beside the cell after the
+  # detour, the repeaters on the way back bypassed
+  set tap_net [out_net $tap]
+  set entry [lindex $gate_entries 0]
+  touch [$entry getNet]
+  $entry disconnect
+  $entry connect $tap_net
+  touch $tap_net
+  lassign [[lindex $cells [expr {$last + 1}]] getLocation] nx ny
+  foreach inst $gates {
+    $inst setLocation $nx $ny
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  set next_entry [lindex $entries [expr {$last + 1}]]
+  set gate_out [out_net [lindex $gates end]]
+  if {[llength $back]} {
+    touch [$next_entry getNet]
+    $next_entry disconnect
+    $next_entry connect $gate_out
+    set emptied {}
+    foreach inst $back {
+      lappend emptied [out_net $inst]
+      odb::dbInst_destroy $inst
+    }
+    foreach net $emptied {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  touch $gate_out
+  dict set detour_done $start_name 1
+  incr detours
+  puts [format "eco: detour on %s to %s: %d gates to %.1f %.1f from %s, %d repeaters bypassed" \
+    $start_name $end_name [llength $gates] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}] [$tap getName] [llength $back]]
+}
+puts "eco: $detours detours taken out"
+
+
 # Take out hold buffers strung right before the end of a setup miss, as far
 # as the hold slack allows at every corner. Earlier rounds timed the stream
 # ports with the max input delays read as ps, so their hold repair padded
