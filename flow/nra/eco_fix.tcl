@@ -221,6 +221,23 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
 puts "eco: $detours detours taken out"
 
 
+# Slews that sign-off reads over the limit on its extracted wires: the
+# test_mode net to the gathers' clock gates and a few long nets came out a
+# few ps over 320 ps in the rebuilt top, where the earlier rounds' own
+# estimates saw none. Only nets within the margin of the limit are touched.
+set slew_before [dict create]
+foreach inst [$block getInsts] {
+  dict set slew_before [$inst getName] 1
+}
+repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin 0
+set slew_new 0
+foreach inst [$block getInsts] {
+  if {![dict exists $slew_before [$inst getName]]} {
+    incr slew_new
+  }
+}
+puts "eco: slew repair added $slew_new cells"
+
 # Take out hold buffers strung right before the end of a setup miss, as far
 # as the hold slack allows at every corner. Earlier rounds timed the stream
 # ports with the max input delays read as ps, so their hold repair padded
