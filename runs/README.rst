@@ -266,3 +266,23 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``checks-release.rst``
+   * - lane, clean-checkout rebuild, whole sign-off (commit 1ec9d4d)
+     - nra_lane
+     - GDS, SIGNOFF PASS
+     - +29.1 (SS, extracted)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (deck and router)
+     - 32,170 die
+     - ``clean-rebuild.rst``
+   * - top, clean-checkout rebuild, fourth round with the detour fix
+     - nra
+     - GDS, whole run not ended
+     - -1.3 (SS, extracted)
+     - -0.0013
+     - +13.6 (func, FF)
+     -
+     -
+     - 301,592 die
+     - ``clean-rebuild.rst``

@@ -357,8 +357,8 @@ $(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
 # Every level from a clean checkout to GDS, ECOs included, then sign-off and
 # the project's own checks. Each timing ECO round reads the wires and port
 # budgets of a slack run on the round before. The lane's whole run goes beside
-# the top's flow. Outside CI: ten hours or more, and a run that stops goes on
-# from its last finished step when started again.
+# the top's flow. Outside CI: about eight and a half hours on 15 cores, and a
+# run that stops goes on from its last finished step when started again.
 .PHONY: signoff signoff-lane-run signoff-top-layout
 # The top's whole run comes last and has the machine to itself: its DRC deck
 # over 616 windows is most of it.
