@@ -174,8 +174,15 @@ released layout, and the grid below M7 unchanged), and ``make signoff
 SIGNOFF_FLAGS=--record`` went on to the top's whole run at ``-j 10``. That
 run had not ended when this record was written. Checks that had passed in
 it: lock, size, structure, bench (16 of 16), design, equiv, coverage,
-placement, crossings, rtl, gatesim (24 of 24), grid, mutants. Its timing
-reports, read before the checks ended:
+placement, crossings, rtl, gatesim (24 of 24), grid, mutants, parasitics,
+corners, power (each lane counted at the 68.88 mW of the lane's own run).
+Two had failed::
+
+   FAIL  slack        62 of 63 items passed, 2504 s
+           fail setup/func/SS: -0.001341 ns (at least 0), m_axis_tready to g_gather[2].u_gather.slot_hold[0]$_DFFE_PP_/D; 1 of 45445 endpoints miss, by 0.001341 ns in all
+   FAIL  electrical   16 of 19 items passed, 2471 s
+
+Its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +205,7 @@ reports, read before the checks ended:
      - 16 pins, worst 0.3232 ns: the ``test_mode`` net to the gathers'
        clock gates
 
-Two misses remain on the rebuilt top, so it would not pass:
+Two misses remain on the rebuilt top, so it does not pass:
 
 * setup -1.3 ps on the port's other branch, which runs from the port buffer
   by the gathers through a weak inverter (``rebuffer106635``, INVx1) and five
@@ -212,6 +219,12 @@ Two misses remain on the rebuilt top, so it would not pass:
   likely passes over a net held constant, while sign-off still judges its
   slew; this cause was not checked.
 
-Both are for the fourth round (setup repair on the sign-off run's wires
-within a margin, and the ``test_mode`` net's case analysis lifted for the
-slew repair); neither was run here.
+The fourth round now does both (commit after this record's first form): it
+lifts the case analysis on ``test_mode`` and ``scan_en`` for the slew
+repair, and repairs setup within 5 ps on the sign-off run's wires. It was run
+once on the rebuilt round 3, outside make (variant ``eco4b``): in its own
+reading the slew repair mended 11 violations (9 cells resized, 6 buffers),
+the setup repair took the worst end from -0.0571 ns before the round to
++0.0052 ns (5 cells given a faster threshold), and 38 nets were rerouted with
+no violations. Sign-off has not judged that layout, and the grid ECO and the
+whole run on it were not run.

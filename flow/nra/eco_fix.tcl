@@ -229,7 +229,14 @@ set slew_before [dict create]
 foreach inst [$block getInsts] {
   dict set slew_before [$inst getName] 1
 }
+# The functional constraints hold the test inputs by case analysis, and the
+# repair passed over the nets they drive (the test_mode net to the gathers'
+# clock gates stayed at 0.323 ns), while sign-off judges their slew: lift
+# it for the repair.
+set held_ports [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $held_ports
 repair_design -slew_margin $::env(FLOW_SLEW_MARGIN) -cap_margin 0
+set_case_analysis 0 $held_ports
 set slew_new 0
 foreach inst [$block getInsts] {
   if {![dict exists $slew_before [$inst getName]]} {
@@ -237,6 +244,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: slew repair added $slew_new cells"
+
+# Setup within the margin on the sign-off run's wires: the rebuilt top left
+# -1.3 ps on the port's other branch, through a weak inverter by the gathers.
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_REPAIR_MARGIN) -skip_pin_swap
+report_worst_slack -max -digits 4
 
 # Take out hold buffers strung right before the end of a setup miss, as far
 # as the hold slack allows at every corner. Earlier rounds timed the stream

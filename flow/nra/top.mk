@@ -282,8 +282,9 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Last timing fixes on the routed top, timed with the constraints and wires
 # of a sign-off slack run on the round before: the detour of a late port
-# branch taken out, slews over the limit repaired, hold buffers off a setup
-# miss where hold allows, and far
+# branch taken out, slews over the limit repaired (the test inputs' nets
+# too), setup within 5 ps repaired, hold buffers off a setup miss where hold
+# allows, and far
 # registers of a clock leaf onto a buffer of their own.
 #   make top-fix TOP_FIX_FROM=eco3 TOP_FIX_SLACK=build/signoff/nra_eco3_slack
 TOP_FIX_FROM ?= eco3
@@ -310,7 +311,7 @@ $(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_FIX_SOURCE)/6_final.odb $(TOP_HOOKS)/eco_
 	FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
 	FLOW_SETUP_MARGIN=0.010 FLOW_HOLD_MARGIN=0.010 \
 	FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
-	FLOW_DETOUR_REACH=40 FLOW_DETOUR_SIDE_SLACK=0.1 FLOW_SLEW_MARGIN=5 \
+	FLOW_DETOUR_REACH=40 FLOW_DETOUR_SIDE_SLACK=0.1 FLOW_SLEW_MARGIN=5 FLOW_SETUP_REPAIR_MARGIN=0.005 \
 	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco_fix.tcl 2>&1 | tee $(TOP_FIX_LOGS)/6_0_fix.log; \
 	test -f $@
 
