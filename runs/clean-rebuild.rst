@@ -219,12 +219,12 @@ Two misses remain on the rebuilt top, so it does not pass:
   likely passes over a net held constant, while sign-off still judges its
   slew; this cause was not checked.
 
-The fourth round now does both (commit after this record's first form): it
+The fourth round as committed now does both: it
 lifts the case analysis on ``test_mode`` and ``scan_en`` for the slew
 repair, and repairs setup within 5 ps on the sign-off run's wires. It was run
 once on the rebuilt round 3, outside make (variant ``eco4b``): in its own
 reading the slew repair mended 11 violations (9 cells resized, 6 buffers),
-the setup repair took the worst end from -0.0571 ns before the round to
-+0.0052 ns (5 cells given a faster threshold), and 38 nets were rerouted with
+and the worst end went from -0.0571 ns at the round's start, before the
+detour step, to +0.0052 ns after the setup repair (5 cells given a faster threshold), and 38 nets were rerouted with
 no violations. Sign-off has not judged that layout, and the grid ECO and the
 whole run on it were not run.
