@@ -225,6 +225,6 @@ repair, and repairs setup within 5 ps on the sign-off run's wires. It was run
 once on the rebuilt round 3, outside make (variant ``eco4b``): in its own
 reading the slew repair mended 11 violations (9 cells resized, 6 buffers),
 and the worst end went from -0.0571 ns at the round's start, before the
-detour step, to +0.0052 ns after the setup repair (5 cells given a faster threshold), and 38 nets were rerouted with
-no violations. Sign-off has not judged that layout, and the grid ECO and the
+detour step, to +0.0052 ns after the setup repair (5 cells given a faster
+threshold); 38 nets were rerouted with no violations. Sign-off has not judged that layout, and the grid ECO and the
 whole run on it were not run.
