@@ -287,6 +287,10 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # allows, and far
 # registers of a clock leaf onto a buffer of their own.
 #   make top-fix TOP_FIX_FROM=eco3 TOP_FIX_SLACK=build/signoff/nra_eco3_slack
+# make signoff runs it a second time (eco5) on a slack run of the first
+# (eco4): the router's repairs around the rerouted nets can lengthen a net
+# that the round did not touch (in the rebuilt top, net108595 rose to a
+# 334 ps slew on a 30 um detour north), which only the next extraction shows.
 TOP_FIX_FROM ?= eco3
 TOP_FIX_VARIANT ?= eco4
 TOP_FIX_SLACK ?= build/signoff/$(TOP)_$(TOP_FIX_FROM)_slack
@@ -326,8 +330,8 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
 # over the lanes on TOP_GRID_LANE_PITCH (0 for none), where no signal runs.
 # M8 above takes more VDD straps within TOP_GRID_M8_REACH of the descriptor
 # SRAM, whose corner has no VDD bump nearer.
-#   make top-grid TOP_GRID_FROM=eco4
-TOP_GRID_FROM ?= eco4
+#   make top-grid TOP_GRID_FROM=eco5
+TOP_GRID_FROM ?= eco5
 TOP_GRID_VARIANT ?= final
 TOP_GRID_LANE_PITCH ?= 2.7
 TOP_GRID_M8_FILL ?= u_desc.u_macro
@@ -393,7 +397,9 @@ signoff-top-layout:
 	  TOP_ECO_TEST_BUFFER=BUFx4f_ASAP7_75t_SL TOP_ECO_SWAP_MARGIN=30 TOP_ECO_TDO_DELAYS=3
 	$(call signoff_slack,eco3,build/signoff/$(TOP)_eco3_slack)
 	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco3 TOP_FIX_VARIANT=eco4 TOP_FIX_SLACK=build/signoff/$(TOP)_eco3_slack
-	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco4
+	$(call signoff_slack,eco4,build/signoff/$(TOP)_eco4_slack)
+	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco4 TOP_FIX_VARIANT=eco5 TOP_FIX_SLACK=build/signoff/$(TOP)_eco4_slack
+	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco5
 
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels, from the final layouts and the extracted
