@@ -278,11 +278,32 @@ Each run that decided something has a record beside this table.
      - ``clean-rebuild.rst``
    * - top, clean-checkout rebuild, fourth round with the detour fix
      - nra
-     - GDS, whole run not ended
+     - GDS, whole run stopped before its end
      - -1.3 (SS, extracted)
      - -0.0013
      - +13.6 (func, FF)
      -
      -
+     - 301,592 die
+     - ``clean-rebuild.rst``
+   * - top, clean-checkout rebuild, revised fourth round
+     - nra
+     - GDS, slack and electrical
+     - +1.9 (SS, extracted); 1 slew pin at 0.334 ns
+     - 0
+     - +12.7 (shift, FF)
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``clean-rebuild.rst``
+   * - top, clean-checkout rebuild, fifth round and grid ECO, whole sign-off
+       (make signoff, commit d8da609)
+     - nra
+     - GDS, SIGNOFF PASS
+     - +6.5 (SS, extracted)
+     - 0
+     - +12.6 (shift, FF)
+     - 0
+     - 0 (deck and router)
      - 301,592 die
      - ``clean-rebuild.rst``

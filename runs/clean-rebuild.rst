@@ -165,15 +165,14 @@ extracted wires, now also:
 A trial of the detour step alone on round 2's layout rerouted its 7 nets with
 no violations.
 
-The result on the rebuilt final layout
---------------------------------------
+The first final layout
+----------------------
 
 The chain was resumed (``make signoff-top-layout``) with the new round 4,
 then the grid ECO (the same 14,300 new supply shapes over the lanes as the
 released layout, and the grid below M7 unchanged), and ``make signoff
 SIGNOFF_FLAGS=--record`` went on to the top's whole run at ``-j 10``. That
-run had not ended when this record was written. Checks that had passed in
-it: lock, size, structure, bench (16 of 16), design, equiv, coverage,
+run was stopped before it ended. Checks that had passed in it: lock, size, structure, bench (16 of 16), design, equiv, coverage,
 placement, crossings, rtl, gatesim (24 of 24), grid, mutants, parasitics,
 corners, power (each lane counted at the 68.88 mW of the lane's own run).
 Two had failed::
@@ -228,3 +227,183 @@ and the worst end went from -0.0571 ns at the round's start, before the
 detour step, to +0.0052 ns after the setup repair (5 cells given a faster
 threshold); 38 nets were rerouted with no violations. Sign-off has not judged that layout, and the grid ECO and the
 whole run on it were not run.
+
+The revised fourth round, judged
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started again in the same clone
+after a fast-forward to commit 3dc2691, which changed the fourth round's
+script and records. Make kept every step whose inputs had not changed: the
+lane's layout and whole run, the top's synthesis, base layout, the first three
+rounds and their slack runs. Round 4 ran again on round 3 (18:00 to 18:20,
+GDS included), as in the trial, and the grid ECO and the top's whole run
+followed. That whole run was stopped when a slack and electrical run on
+round 4 (``signoff run signoff/nra.toml --only slack,electrical -j 4
+-D variant=eco4``, beside it) ended::
+
+   PASS  slack        63 of 63 items passed, 1817 s
+   FAIL  electrical   16 of 19 items passed, 1812 s
+           fail slew/func/SS: 1 pins over; worst rebuffer108604/A 0.334 ns (at most 0.32)
+   figures: period_ns=0.889 setup_slack_ns=0.001863 hold_slack_ns=0.012651
+
+The round's own fixes held: setup +1.9 ps (``m_axis_tready`` to
+``g_gather[2].u_gather.slot_hold[0]``), the clock gates' enable and the 16
+scan-enable pins within their limits, hold +12.7 ps. The new slew is on a net
+that the round did not edit: ``net108595``, from ``rebuffer108603`` to
+``rebuffer108604`` (both INVx4, 108 um apart, master and place as in round 3).
+Its wire in round 3 ran along y = 156 to 158.5 um, mostly on M5, 121 um in
+all; in round 4 it runs up to y = 187.7 um and back, 186 um in all (lengths
+summed from the routed DEFs). The router's repairs around the
+38 rerouted nets rip up and reroute neighbouring wires, and only the next
+extraction shows what that did to them.
+
+A fifth round
+-------------
+
+``make signoff`` now runs the fourth round's script a second time, as round 5
+(``top-fix TOP_FIX_FROM=eco4 TOP_FIX_VARIANT=eco5``), on a slack run of
+round 4, and the grid ECO takes round 5 (commit d8da609). The slack run above
+was moved into that step's folder (``build/signoff/nra_eco4_slack``), and make
+kept it rather than run it again at ``-j 6``. Round 5, in its own reading on
+round 4's extracted wires::
+
+   worst slack max 0.0028
+   eco: 0 detours taken out
+   [INFO RSZ-0034] Found 2 slew violations.
+   eco: slew repair added 1 cells          (1 resized, 1 buffer)
+   [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+   worst slack max 0.0086
+   eco: 0 hold buffers taken out:
+   eco: 0 clock leaves split
+   eco: rerouting 7 nets
+   eco: 0 router violations after, 0 rerouted nets without wire
+
+A slack and electrical run on round 5 (``-D variant=eco5``, ``-j 4``, beside
+the whole run) passed both::
+
+   PASS  electrical   19 of 19 items passed, 1929 s
+   PASS  slack        63 of 63 items passed, 1934 s
+   figures: period_ns=0.889 setup_slack_ns=0.006569 hold_slack_ns=0.013372
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round 3
+     - Round 4
+     - Round 5
+   * - setup, func, SS
+     - -58.5 ps
+     - +1.9 ps
+     - +6.6 ps
+   * - hold (worst: shift, FF)
+     - +13.6 ps
+     - +12.7 ps
+     - +13.4 ps
+   * - slew over 0.32 ns, SS
+     - 17 pins
+     - 1 pin, 0.334 ns
+     - none
+
+The whole runs: SIGNOFF PASS at both levels
+-------------------------------------------
+
+After round 5 and the grid ECO (19:02 to 19:18), make went on to the top's
+whole run, and kept the lane's, which had passed on the same layout and
+inputs::
+
+   signoff run signoff/nra_lane.toml -j 6 --record --out build/signoff/nra_lane
+   SIGNOFF PASS nra_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   signoff run signoff/nra.toml -j 10 --record --out build/signoff/nra
+   PASS  slack        63 of 63 items passed, 2810 s
+   PASS  electrical   19 of 19 items passed, 2779 s
+   PASS  ir           2 of 2 items passed, 7679 s
+   PASS  lvs          7 of 7 items passed, 9351 s
+   PASS  drc          3 of 3 items passed, 11018 s
+   PASS  routing      6 of 6 items passed, 12313 s
+   SIGNOFF PASS nra: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run took 3 h 25 min at ``-j 10`` (for 22 minutes of it, CI ran
+beside it). Every other check passed too: lock, size, structure, bench (16 of
+16), design, equiv, placement, coverage, crossings, rtl, gatesim (24 of 24),
+grid, mutants, power, macros, parasitics, corners, exceptions, clocks,
+constrained, sdc, levels, goals. The top's figures, which it wrote to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuilt top
+     - Release 1.0
+   * - setup, worst (func, SS)
+     - +6.5 ps, ``m_axis_tready`` to ``g_gather[2].u_gather.slot_hold[0]``
+     - +31.3 ps
+   * - hold, worst (shift, FF)
+     - +12.6 ps, ``m_axis_tready`` to ``u_egress.m_axis_tlast``
+     - +13.3 ps
+   * - slew, worst (SS)
+     - 0.3045 ns, ``tdo_hold_2142331/Y`` (limit 0.32)
+     -
+   * - clock-pin slew (TT)
+     - 41.5 ps
+     - 44.5 ps
+   * - port skew, ``clk`` (SS)
+     - 34.9 ps (limit 44.45)
+     - 23.2 ps
+   * - power at the virus (TT)
+     - 372.9 mW, each lane counted at its own run's 68.88 mW
+     - 383.7 mW, lanes at 71.56 mW
+   * - IR drop
+     - VDD 1.30% (9.1 mV, descriptor SRAM), VSS 1.25% (8.74 mV, lane 0)
+     - 1.30%, 1.30%
+   * - mutants
+     - 26 of 30 (86.7%), control 19 of 20
+     - 26 of 30
+   * - cells (synthesis), cell area, wire
+     - 39,816, 13,057 um2, 2,844,500 um
+     - 39,787, 12,840 um2, 2,860,970 um
+
+The top now counts each lane at the 68.88 mW that the lane draws at the
+final virus, so the earlier open item on the lanes' power (counted at
+71.56 mW) is closed in this run.
+
+Caveats, as run:
+
+* The chain did not run in one piece from one commit. It was started on
+  commit 1ec9d4d and resumed in the same clone after fast-forwards to
+  52ab9f1, d782b58, 3dc2691 and d8da609, each time from the last step whose
+  inputs were unchanged (make's dates on files, and the sign-off steps'
+  reports newer than their layouts).
+* The slack run on round 4 was run by hand (``-j 4``,
+  ``--out build/signoff/nra_eco4_check``) and moved into the folder of the
+  make step that round 5 reads (``build/signoff/nra_eco4_slack``), which
+  make then kept instead of running it at ``-j 6``.
+* Both whole runs were run without ``--release``.
+
+The project's own checks
+------------------------
+
+``make checks``, the last step of make signoff, on the views of these runs:
+
+::
+
+   PASS: flat timing at SS, setup 10.9 ps, hold 26.1 ps
+   PASS: flat timing at FF, setup 160.5 ps, hold 7.5 ps
+   clock: insertion 542.7 ps (limit 595), skew across partitions 15.5 ps (limit 100)
+   PASS: clock tree at SS, insertion 542.7 ps, skew across partitions 15.5 ps
+   slvt: nra_lane 69447 cells (L 11964, R 52833, SL 4650), SLVT 6.7%
+   slvt: nra 82475 cells (L 7042, R 62427, SL 13006), SLVT 15.8%
+   PASS: SLVT share at most 15.8% (nra), limit 28%
+
+The power, scan, reset and BIST checks (check-power, check-scan, check-reset,
+check-bist) had not ended when this was written.
+
+Times
+~~~~~
+
+Round 4 to GDS 20 minutes, its slack run 30 minutes (``-j 4``), round 5 to
+GDS 14 minutes, the grid ECO with its GDS 2 minutes, the top's whole run
+3 h 25 min. From an empty build folder the chain would thus take about nine
+and a half hours.

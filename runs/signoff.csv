@@ -8,19 +8,19 @@ nra,bench_sustained_start_ns,47
 nra,bench_virus_end_ns,4799
 nra,bench_virus_pairs_per_cycle,30.76
 nra,bench_virus_start_ns,47
-nra,cell_area_um2,12839.8
+nra,cell_area_um2,13057.1
 nra,core_area_um2,296734
 nra,die_area_um2,301592
 nra,excepted_endpoints,162
 nra,exceptions,15
-nra,hold_slack_ns,0.013284
+nra,hold_slack_ns,0.012619
 nra,max_delays_ns,10.889
 nra,period_ns,0.889
-nra,power_mw,383.735
-nra,setup_slack_ns,0.031319
-nra,synth_cells,39787
+nra,power_mw,372.889
+nra,setup_slack_ns,0.006528
+nra,synth_cells,39816
 nra,timed_endpoints,160332
-nra,wire_length_um,2.86097e+06
+nra,wire_length_um,2.8445e+06
 nra_lane,bench_cycles,5449
 nra_lane,bench_pairs_per_cycle,30.12
 nra_lane,bench_pairs_per_cycle_after_stall,32.12
