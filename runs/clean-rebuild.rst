@@ -396,9 +396,15 @@ The project's own checks
    slvt: nra_lane 69447 cells (L 11964, R 52833, SL 4650), SLVT 6.7%
    slvt: nra 82475 cells (L 7042, R 62427, SL 13006), SLVT 15.8%
    PASS: SLVT share at most 15.8% (nra), limit 28%
+   PASS: virus cell power 163.87 mW, sustained workload 158.12 mW (ratio 1.036)
+   PASS: scan shift of nra_lane, 8 chains of up to 2048 flops, 0 misses
+   PASS: scan shift of nra, 40 chains of up to 2530 flops, 0 misses
+   PASS: reset X check, rtl 0 unknown of 28360, netlist 0 unknown of 28360
+   PASS: BIST and TAP runs on the netlists, 6 passed, 0 failed
+   PASS: every check passed (check-flat check-clock check-slvt check-power check-scan check-reset check-bist)
 
-The power, scan, reset and BIST checks (check-power, check-scan, check-reset,
-check-bist) had not ended when this was written.
+With that, ``make signoff`` ended without error at 23:20, about four hours and
+twenty minutes after it was last started.
 
 Times
 ~~~~~
