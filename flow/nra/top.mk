@@ -38,12 +38,13 @@ LANE_VIEW_LIBS_typical := $(subst _SS_,_TT_,$(LANE_SS_LIBS)) $(LANE_MACRO_LIBS)
 LANE_VIEW_LIBS_fast := $(LANE_FF_LIBS) $(LANE_MACRO_LIBS)
 
 # Views of one corner, each in a session of its own; the slow one writes the
-# LEF. A view is redone when the lane's database, the script or the SDC is newer.
-# The lane's database is not a prerequisite, so that make never runs the lane's
-# flow from here.
+# LEF. A view is redone when it came from another lane stage, or when the
+# lane's database, the script or the SDC is newer. The lane's database is not
+# a prerequisite, so that make never runs the lane's flow from here.
 # $(1) corner
 define lane_view
-if [ -f $(call lane_view_lib,$(1)) ] && [ $(call lane_view_lib,$(1)) -nt $(LANE_VIEW_ODB) ] \
+if [ -f $(call lane_view_lib,$(1)) ] && [ "$$(cat $(LANE_VIEWS)/source.txt 2>/dev/null)" = "$(LANE_VIEW_ODB)" ] \
+	  && [ $(call lane_view_lib,$(1)) -nt $(LANE_VIEW_ODB) ] \
 	  && [ $(call lane_view_lib,$(1)) -nt $(LANE_VIEW_SDC) ] && [ $(call lane_view_lib,$(1)) -nt $(TOP_HOOKS)/lane_views.tcl ]; then \
 	  echo "lane-views: $(1) view is newer than $(LANE_VIEW_ODB)"; \
 	else \
@@ -71,6 +72,17 @@ lane-views:
 $(TOP_VIEWS) &:
 	$(MAKE) --no-print-directory lane-views
 
+# The top's synthesis and layout follow the views by their content. The stamp
+# is rewritten only when a view changes, so that a netlist made from the views
+# of an earlier lane stage is never kept.
+LANE_VIEW_STAMP := $(LANE_VIEWS)/views.md5
+
+.PHONY: lane-view-stamp
+$(LANE_VIEW_STAMP): lane-view-stamp
+	$(MAKE) --no-print-directory lane-views
+	cd $(LANE_VIEWS) && md5sum $(notdir $(TOP_VIEWS)) > $(notdir $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lane-views: changed"; cat $@; fi
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -82,7 +94,7 @@ TOP_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 top-synth: $(TOP_SYNTH)/$(TOP).v
 
 # The lane's slow view stands for the four lanes, after the SRAM views.
-$(TOP_SYNTH)/$(TOP).v: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk | $(TOP_VIEWS)
+$(TOP_SYNTH)/$(TOP).v: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk $(LANE_VIEW_STAMP)
 	mkdir -p $(TOP_SYNTH)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC)" \
 	SYNTH_LIBS="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
@@ -132,7 +144,7 @@ $(TOP_RESULTS)/$(1).odb: $(2) $(TOP_COMMON) | $(TOP_VIEWS)
 	FLOW_ODB=$$@ FLOW_DEF=$$(@:.odb=.def) $(LANE_DEF)
 endef
 
-$(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc))
+$(eval $(call top_step,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEW_STAMP)))
 $(eval $(call top_step,2_1_floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/lane_row.tcl $(TOP_TOOL_SETTINGS)))
 $(eval $(call top_step,2_2_floorplan_macro,$(TOP_RESULTS)/2_1_floorplan.odb $(TOP_HOOKS)/macros.tcl))
 $(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.odb))
