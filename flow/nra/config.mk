@@ -134,7 +134,14 @@ export PLACE_DENSITY = 0.40
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+# Ports whose branch to clock-gate enables gets gates of its own by the clock
+# gates, with the port's buffer at its pin (port_split.tcl)
+export TOP_SPLIT_PORTS = m_axis_tready
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
+
+# Repair slews to 10% under the limit. Sign-off's extracted wires read up to
+# 3% over the limit on nets that the estimates after placement had passed.
+export SLEW_MARGIN = 10
 
 # Scan chains run through one clock branch after another; the ungated
 # registers are split into strips of this width, about one tap's reach

@@ -11,6 +11,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Split the late ports' branches to the clock-gate enables
+source $::env(TOP_FLOW_DIR)/port_split.tcl
+
 # Free the scan_en tree's buffers for sizing
 set freed 0
 foreach inst [$block getInsts] {

@@ -183,6 +183,14 @@ dict for {unit count} $misses {
   puts [format "balance: %-14s %6d hold misses" $unit $count]
 }
 
+# Buffer the test_mode net with its case analysis lifted. Held constant, its
+# loads are left to the port's one buffer, though sign-off judges their slew:
+# the net reaches the test enables of every clock gate.
+set held [get_ports test_mode]
+unset_case_analysis $held
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 $held
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

@@ -151,7 +151,7 @@ $(eval $(call top_step,2_3_floorplan_tapcell,$(TOP_RESULTS)/2_2_floorplan_macro.
 $(eval $(call top_step,2_4_floorplan_pdn,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_HOOKS)/pdn.tcl))
 $(eval $(call top_step,3_1_place_gp_skip_io,$(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/scan_enable.tcl))
 $(eval $(call top_step,3_2_place_iop,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb))
-$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_HOOKS)/global_place.tcl $(TOP_TOOL_LONG_NETS)))
+$(eval $(call top_step,3_3_place_gp,$(TOP_RESULTS)/3_2_place_iop.odb $(TOP_HOOKS)/global_place.tcl $(TOP_HOOKS)/port_split.tcl $(TOP_TOOL_LONG_NETS)))
 $(eval $(call top_step,3_4_place_resized,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_HOOKS)/resize.tcl))
 $(eval $(call top_step,3_5_place_dp,$(TOP_RESULTS)/3_4_place_resized.odb))
 $(eval $(call top_step,4_1_cts,$(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/trunk.tcl $(TOP_HOOKS)/post_cts.tcl))
