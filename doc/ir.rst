@@ -80,7 +80,7 @@ Top grid
      - 1.6
      - 10.0
      - whole block
-   * - M8, added
+   * - M8 by the descriptor SRAM
      - east-west
      - 1.2, VDD only
      - one in each gap between the 1.6 um straps
@@ -89,12 +89,13 @@ Top grid
      - north-south
      - 0.544
      - 10.8
-     - whole block
-   * - M7, added
+     - the band, between the lanes and north of them
+   * - M7 over the lanes
      - north-south
      - 0.544
      - a VDD and a VSS strap 0.34 um either side of the middle of the lane's
-       pins, then pairs on 2.7 um out to 1 um inside the lane
+       pins, then pairs on 2.7 um out to 1 um inside the lane, and one strap
+       more at each edge that lands on M8 only
      - over each lane only
    * - M5, M6
      - north-south, east-west
@@ -123,13 +124,14 @@ Top grid
      - at every crossing, the grid generator's default array
    * - M7 to the lanes' M6 pins and to the band's M6
      - at every crossing, cuts on a 0.08 um pitch (the deck's V6 spacing),
-       1,591 to 2,709 arrays onto each lane's pins of one rail
+       2,150 arrays onto each lane's pins of one rail
    * - M5 to M6, M2 to M5, M1 to M2, M4 to M5 at the SRAMs
      - at every crossing, the grid generator's default arrays
 
-The grid is built by ``flow/nra/pdn.tcl`` and, on the routed layout, by the
-grid ECO (``make top-grid``, ``flow/nra/grid_eco.tcl``), which adds the M7
-straps over the lanes and the M8 straps by the descriptor SRAM.
+The grid is built at the floorplan by ``flow/nra/pdn.tcl``, and the M8
+straps by the descriptor SRAM by ``flow/nra/desc_straps.tcl`` after it. The
+grid ECO (``make top-grid``, ``flow/nra/grid_eco.tcl``) builds it again on the
+routed layout and proves that nothing below M8 moved.
 
 Lane grid
 ~~~~~~~~~

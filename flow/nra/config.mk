@@ -79,6 +79,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/desc_straps.tcl
 
 # Routing capacity for the placer and the global router
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl

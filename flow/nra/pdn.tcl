@@ -14,7 +14,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps over the whole block, landing on the band's M6 and the lanes' M6 pins
+# M7 straps over the band and between the lanes, landing on the band's M6
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # M8 spreads each bump's current across the M9 straps
@@ -34,9 +34,19 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Lanes: the top's M7 straps land on their M6 supply pins
+# Lanes: M7 straps in VDD and VSS pairs on a 2.7 um pitch, VDD 0.34 um west
+# and VSS 0.34 um east of the lane's centre, which lands a strap of each rail
+# beside every M6 supply pin's centre. The lane grid's own M7 keeps the core
+# grid's M7 off the lanes.
+# The pairs are one set of VDD and VSS, since pdngen silently drops the
+# straps of a second set on the same layer that come within 0.144 um of the
+# first, and a pair's straps stand 0.136 um apart. Its 51 sets give one strap
+# more at each lane edge, VDD at the west and VSS at the east, which lands on
+# M8 only.
 define_pdn_grid -name lane -macro -cells nra_lane -voltage_domains CORE
+add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.136 -pitch 2.7 -offset 0.794 -starts_with POWER -number_of_straps 51
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid lane -layers {M7 M8}
 
 # SRAMs: M5 straps across each one's M4 supply pins
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 1

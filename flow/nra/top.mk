@@ -324,18 +324,12 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
 
 # ---------------------------------------------------------------------------
-# Grid ECO: the power grid built again on the last timing ECO's layout, with
-# the straps and bumps of the grid script. Below M8 it must come back exactly
-# as it was, since the signal wires were routed around it, but for M7 straps
-# over the lanes on TOP_GRID_LANE_PITCH (0 for none), where no signal runs.
-# M8 above takes more VDD straps within TOP_GRID_M8_REACH of the descriptor
-# SRAM, whose corner has no VDD bump nearer.
+# Grid ECO: the power grid built again on the last timing ECO's layout from
+# the grid scripts, which already built it at the floorplan. Below M8 it must
+# come back exactly as it was, since the signal wires were routed around it.
 #   make top-grid TOP_GRID_FROM=eco5
 TOP_GRID_FROM ?= eco5
 TOP_GRID_VARIANT ?= final
-TOP_GRID_LANE_PITCH ?= 2.7
-TOP_GRID_M8_FILL ?= u_desc.u_macro
-TOP_GRID_M8_REACH ?= 50
 TOP_GRID_THREADS ?= 6
 TOP_GRID_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_FROM)
 TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
@@ -344,13 +338,12 @@ TOP_GRID_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_GRID_VARIANT)
 .PHONY: top-grid
 top-grid: $(TOP_GRID_RESULTS)/6_final.gds
 
-$(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/grid_eco.tcl $(TOP_HOOKS)/pdn.tcl
+$(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/grid_eco.tcl $(TOP_HOOKS)/pdn.tcl \
+  $(TOP_HOOKS)/desc_straps.tcl
 	mkdir -p $(TOP_GRID_RESULTS) $(TOP_GRID_LOGS) $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_GRID_VARIANT)
 	cp $(TOP_GRID_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
 	FLOW_ODB=$(TOP_GRID_SOURCE)/6_final.odb FLOW_GRID_ODB=$@ FLOW_TOP_SIGNAL_LAYER=M7 \
-	FLOW_LANE_MASTER=$(LANE) FLOW_LANE_STRAP_PITCH=$(TOP_GRID_LANE_PITCH) \
-	FLOW_M8_FILL_INSTANCES="$(TOP_GRID_M8_FILL)" FLOW_M8_FILL_REACH=$(TOP_GRID_M8_REACH) FLOW_M8_FILL_NET=VDD \
-	PDN_TCL=$(TOP_HOOKS)/pdn.tcl \
+	FLOW_LANE_MASTER=$(LANE) PDN_TCL=$(TOP_HOOKS)/pdn.tcl POST_PDN_TCL=$(TOP_HOOKS)/desc_straps.tcl \
 	$(OPENROAD_EXE) -exit -no_init -threads $(TOP_GRID_THREADS) $(TOP_HOOKS)/grid_eco.tcl 2>&1 | tee $(TOP_GRID_LOGS)/6_0_grid.log; \
 	test -f $@
 
