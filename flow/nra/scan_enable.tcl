@@ -42,7 +42,8 @@ proc hang {net loads} {
   $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  # Verilog keeps nets and cells in one name space
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $output
   $buffer setDoNotTouch 1
   if {$leaf} {
