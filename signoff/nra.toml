@@ -4,8 +4,7 @@ design = "design.json"
 # time-out stopped the third
 patience = 6
 
-# The routed top before (base) or after its timing ECO rounds (eco, eco2,
-# eco3, eco4), or after the grid ECO on the last of them (final)
+# The routed top before (base) or after its timing ECO (final)
 [vars]
 variant = "final"
 

@@ -148,8 +148,9 @@ export SLEW_MARGIN = 10
 # registers are split into strips of this width, about one tap's reach
 export TOP_SCAN_BRANCH_WIDTH = 150
 
-# scan_en's tree: leaves of 16 scan enables at most, in the fastest cells,
-# since the enable crosses the whole band within a core period
+# Trees of scan_en and test_mode: leaves of 16 loads at most, in the fastest
+# cells, since scan_en crosses the whole band within a core period
+export TOP_TEST_TREE_PORTS = scan_en test_mode
 export TOP_SCAN_ENABLE_FANOUT = 16
 export TOP_SCAN_ENABLE_LEAF = BUFx4f_ASAP7_75t_SL
 export TOP_SCAN_ENABLE_BRANCH = BUFx12f_ASAP7_75t_SL

@@ -14,15 +14,17 @@ foreach region [$block getRegions] {
 # Split the late ports' branches to the clock-gate enables
 source $::env(TOP_FLOW_DIR)/port_split.tcl
 
-# Free the scan_en tree's buffers for sizing
+# Free the test input trees' buffers for sizing
 set freed 0
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_tree_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    incr freed
+  foreach port $::env(TOP_TEST_TREE_PORTS) {
+    if {[string match ${port}_tree_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      incr freed
+    }
   }
 }
-puts "place: $freed buffers of scan_en's tree free for sizing"
+puts "place: $freed buffers of the test input trees free for sizing"
 
 # Keep the long nets on the upper layers
 source $::env(TOP_TOOL_LONG_NETS)

@@ -183,13 +183,16 @@ dict for {unit count} $misses {
   puts [format "balance: %-14s %6d hold misses" $unit $count]
 }
 
-# Buffer the test_mode net with its case analysis lifted. Held constant, its
-# loads are left to the port's one buffer, though sign-off judges their slew:
-# the net reaches the test enables of every clock gate.
-set held [get_ports test_mode]
-unset_case_analysis $held
-repair_design -slew_margin $::env(SLEW_MARGIN)
-set_case_analysis 0 $held
+# Give tdo the hold that the tester asks for in shift and capture. There tck
+# reaches the core's registers through the clock mux, the port's budget counts
+# from their mean arrival, and the TAP's falling-edge flop drives tdo well
+# before it, which the functional constraints do not show. The core clock's
+# mean arrival at SS stands in for tck's, since both run the tree below the
+# mux; the fast corner is held to it too, which only adds delay on a port
+# that has half the test period for setup.
+set core_mean [expr {$top_sum / $top_count}]
+set_output_delay [expr {-$core_mean}] -clock tck -clock_fall -min -add_delay [get_ports tdo]
+puts [format "balance: tdo held to %.1f ps after the falling edge of tck" $core_mean]
 
 # Repair and legalize
 repair_timing_helper

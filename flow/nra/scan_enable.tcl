@@ -1,17 +1,17 @@
-# scan_en tree
+# Test input trees
 
-# scan_en reaches every scan flop of the top and the lanes' pins. Left to the
-# repairs, its loads end up on chains of slow buffers, so it gets a tree here,
-# built on the placement of the chains' flops. The tree's buffers stay out of
-# the placer's buffer removal until global placement is done.
+# scan_en reaches every scan flop of the top and the lanes' pins, and
+# test_mode every clock gate's test enable. Left to the repairs, their loads
+# end up on chains of slow buffers (test_mode's reached 0.36 ns of slew on
+# the extracted wires, where the estimates had passed it), so each gets a
+# tree here, built on the placement of its loads. The trees' buffers stay out
+# of the placer's buffer removal until global placement is done.
 set block [ord::get_db_block]
-set root [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 
 # The hook runs inside a procedure, so the tree's settings are global
 set ::tree_leaf_loads $::env(TOP_SCAN_ENABLE_FANOUT)
 set ::tree_leaf_master [[ord::get_db] findMaster $::env(TOP_SCAN_ENABLE_LEAF)]
 set ::tree_branch_master [[ord::get_db] findMaster $::env(TOP_SCAN_ENABLE_BRANCH)]
-set ::tree_buffers 0
 
 # Halve loads along the longer side of their box
 proc halve {loads} {
@@ -36,7 +36,7 @@ proc hang {net loads} {
   }
   set count [llength $loads]
   set leaf [expr {$count <= $tree_leaf_loads}]
-  set name "scan_enable_tree_$tree_buffers"
+  set name "${::tree_port}_tree_$tree_buffers"
   incr tree_buffers
   set buffer [odb::dbInst_create $block [expr {$leaf ? $tree_leaf_master : $tree_branch_master}] $name]
   $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
@@ -62,17 +62,22 @@ proc hang {net loads} {
   }
 }
 
-set loads {}
-foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach port $::env(TOP_TEST_TREE_PORTS) {
+  set root [[$block findBTerm $port] getNet]
+  set ::tree_port $port
+  set ::tree_buffers 0
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $iterm $x $y]
     }
-    lappend loads [list $iterm $x $y]
   }
+  hang $root $loads
+  puts "place: $port drives [llength $loads] pins through $::tree_buffers buffers"
 }
-hang $root $loads
-puts "place: scan_en drives [llength $loads] pins through $::tree_buffers buffers"

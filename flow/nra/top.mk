@@ -215,10 +215,10 @@ top-early: $(TOP_RESULTS)/3_place.odb
 # ---------------------------------------------------------------------------
 # Sign-off runs as steps of make signoff (scripts/signoff_step.py): a run is
 # kept when its report is newer than its layout and the run was accepted, so
-# that make signoff goes on from the last step that ended. The slack runs
-# between timing ECO rounds may fail in slack and electrical, whose misses
-# the next round reads; any other failure, or a check that could not run,
-# stops make. SIGNOFF_FLAGS goes to the two whole runs (--record, say).
+# that make signoff goes on from the last step that ended. The slack run
+# before the timing ECO may fail in slack and electrical, whose misses the
+# ECO reads; any other failure, or a check that could not run, stops make.
+# SIGNOFF_FLAGS goes to the two whole runs (--record, say).
 SIGNOFF_STEP := python3 scripts/signoff_step.py
 SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS := design.json designs/$(LANE).json signoff/$(TOP).toml signoff/$(LANE).toml \
@@ -234,78 +234,25 @@ endef
 # Timing ECO on the routed top
 # ---------------------------------------------------------------------------
 
-# The repair reads the wires that a sign-off run extracted from the routed top
-# (make top-slack), and its result is the fill stage of the flow variant eco.
-# A second round starts from that variant with the wires and the constraints
-# of its whole sign-off run:
-#   make top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 TOP_SLACK_OUT=build/signoff/nra TOP_ECO_PORTS=1
-# which also times the ports with the budgets of that run's constraints. The
-# third round (make signoff lists its settings) adds the edits that those
-# repairs can't see: a test_mode buffer under each lane, SLVT on the setup
-# paths within a margin, and delay cells ahead of tdo's port buffer.
-TOP_ECO_FROM ?= base
-TOP_ECO_VARIANT ?= eco
-TOP_ECO_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_FROM)
-TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_ECO_VARIANT)
-TOP_ECO_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_ECO_VARIANT)
-TOP_ECO_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_ECO_VARIANT)
 TOP_SLACK_OUT ?= build/signoff/$(TOP)_slack
-TOP_ECO_SDC ?= $(TOP_ECO_SOURCE)/6_1_fill.sdc
-TOP_ECO_PORTS ?=
-TOP_ECO_PORT_SDC := $(TOP_ECO_RESULTS)/ports.sdc
-TOP_ECO_SETUP_MARGIN ?= 20
-TOP_ECO_HOLD_MARGIN ?= 10
-TOP_ECO_TEST_BUFFER ?=
-TOP_ECO_SWAP_MARGIN ?=
-TOP_ECO_TDO_DELAYS ?=
-TOP_PIN_CHANNEL := $(shell sed -n 's/^export TOP_PIN_CHANNEL = //p' $(TOP_HOOKS)/config.mk)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-.PHONY: top-slack top-eco
+.PHONY: top-slack
 
 # Slack and electrical checks of the routed top, with its extracted wires
 top-slack:
 	$(call signoff_slack,base,$(TOP_SLACK_OUT))
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_SOURCE)/6_final.odb $(TOP_HOOKS)/eco.tcl
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS)
-	cp $(TOP_ECO_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
-	$(if $(TOP_ECO_PORTS),grep -E '^set_(input|output)_delay|^set_driving_cell|^set_load' \
-	  $(TOP_SLACK_OUT)/timing/func/SS/effective.sdc > $(TOP_ECO_PORT_SDC),: > $(TOP_ECO_PORT_SDC))
-	FLOW_ODB=$(TOP_ECO_SOURCE)/6_final.odb FLOW_SDC=$(TOP_ECO_SDC) FLOW_PORT_SDC=$(TOP_ECO_PORT_SDC) \
-	FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_ECO_REPORTS) \
-	FLOW_SLOW_LIBS="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
-	FLOW_FAST_LIBS="$(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)" \
-	FLOW_SPEF_SLOW=$(TOP_SLACK_OUT)/parasitics/SS.spef FLOW_SPEF_FAST=$(TOP_SLACK_OUT)/parasitics/FF.spef \
-	FLOW_RC=$(ASAP7)/setRC.tcl FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
-	FLOW_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FLOW_TDO_DELAY_CELL=HB4xp67_ASAP7_75t_R \
-	FLOW_TEST_BUFFER=$(TOP_ECO_TEST_BUFFER) FLOW_SWAP_MARGIN=$(TOP_ECO_SWAP_MARGIN) FLOW_TDO_DELAYS=$(TOP_ECO_TDO_DELAYS) \
-	FLOW_PIN_CHANNEL=$(TOP_PIN_CHANNEL) \
-	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco.tcl 2>&1 | tee $(TOP_ECO_LOGS)/6_0_eco.log; \
-	test -f $@
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
-	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
-
-# ---------------------------------------------------------------------------
-# Last timing fixes on the routed top, timed with the constraints and wires
-# of a sign-off slack run on the round before: the detour of a late port
-# branch taken out, slews over the limit repaired (the test inputs' nets
-# too), setup within 5 ps repaired, hold buffers off a setup miss where hold
-# allows, and far
-# registers of a clock leaf onto a buffer of their own.
-#   make top-fix TOP_FIX_FROM=eco3 TOP_FIX_SLACK=build/signoff/nra_eco3_slack
-# make signoff runs it a second time (eco5) on a slack run of the first
-# (eco4): the router's repairs around the rerouted nets can lengthen a net
-# that the round did not touch (in the rebuilt top, net108595 rose to a
-# 334 ps slew on a 30 um detour north), which only the next extraction shows.
-TOP_FIX_FROM ?= eco3
-TOP_FIX_VARIANT ?= eco4
-TOP_FIX_SLACK ?= build/signoff/$(TOP)_$(TOP_FIX_FROM)_slack
+# The last fixes on the routed top, timed with the constraints and wires of
+# the sign-off slack run on it: the detour of a late port branch taken out,
+# slews over the limit repaired (the test inputs' nets too), setup within 5 ps
+# repaired, hold buffers off a setup miss where hold allows, and far
+# registers of a clock leaf onto a buffer of their own. Its result is the
+# variant that sign-off reads.
+TOP_FIX_FROM ?= base
+TOP_FIX_VARIANT ?= final
+TOP_FIX_SLACK ?= $(TOP_SLACK_OUT)
 TOP_FIX_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_FROM)
 TOP_FIX_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_VARIANT)
 TOP_FIX_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_FIX_VARIANT)
@@ -336,75 +283,33 @@ $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
 
 # ---------------------------------------------------------------------------
-# Grid ECO: the power grid built again on the last timing ECO's layout from
-# the grid scripts, which already built it at the floorplan. Below M8 it must
-# come back exactly as it was, since the signal wires were routed around it.
-#   make top-grid TOP_GRID_FROM=eco5
-TOP_GRID_FROM ?= eco5
-TOP_GRID_VARIANT ?= final
-TOP_GRID_THREADS ?= 6
-TOP_GRID_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_FROM)
-TOP_GRID_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
-TOP_GRID_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_GRID_VARIANT)
-
-.PHONY: top-grid
-top-grid: $(TOP_GRID_RESULTS)/6_final.gds
-
-$(TOP_GRID_RESULTS)/6_1_fill.odb: $(TOP_GRID_SOURCE)/6_final.odb $(TOP_HOOKS)/grid_eco.tcl $(TOP_HOOKS)/pdn.tcl \
-  $(TOP_HOOKS)/desc_straps.tcl
-	mkdir -p $(TOP_GRID_RESULTS) $(TOP_GRID_LOGS) $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_GRID_VARIANT)
-	cp $(TOP_GRID_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
-	FLOW_ODB=$(TOP_GRID_SOURCE)/6_final.odb FLOW_GRID_ODB=$@ FLOW_TOP_SIGNAL_LAYER=M7 \
-	FLOW_LANE_MASTER=$(LANE) PDN_TCL=$(TOP_HOOKS)/pdn.tcl POST_PDN_TCL=$(TOP_HOOKS)/desc_straps.tcl \
-	$(OPENROAD_EXE) -exit -no_init -threads $(TOP_GRID_THREADS) $(TOP_HOOKS)/grid_eco.tcl 2>&1 | tee $(TOP_GRID_LOGS)/6_0_grid.log; \
-	test -f $@
-
-$(TOP_GRID_RESULTS)/6_final.gds: $(TOP_GRID_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) NUM_CORES=$(TOP_GRID_THREADS) FLOW_VARIANT=$(TOP_GRID_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
-	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
-
-# ---------------------------------------------------------------------------
-# Every level from a clean checkout to GDS, ECOs included, then sign-off and
-# the project's own checks. Each timing ECO round reads the wires and port
-# budgets of a slack run on the round before. The lane's whole run goes beside
-# the top's flow. Outside CI: about eight and a half hours on 15 cores, and a
-# run that stops goes on from its last finished step when started again.
+# Every level from a clean checkout to GDS, the timing ECO included, then
+# sign-off and the project's own checks. The lane's whole run goes beside the
+# top's flow, which needs only the lane's views, and the top's whole run
+# follows both: it reads the lane's run. A run that stops goes on from its
+# last finished step when started again.
 .PHONY: signoff signoff-lane-run signoff-top-layout
-# The top's whole run comes last and has the machine to itself: its DRC deck
-# over 616 windows is most of it.
+SIGNOFF_LANE_CORES ?= 8
 SIGNOFF_TOP_CORES ?= 10
 signoff:
 	$(MAKE) --no-print-directory lane-route
 	$(MAKE) --no-print-directory lane-eco
 	$(MAKE) --no-print-directory lane-views
 	$(MAKE) --no-print-directory -j2 signoff-lane-run signoff-top-layout
-	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_GRID_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
+	$(SIGNOFF_STEP) --out build/signoff/$(TOP) --after $(TOP_FIX_RESULTS)/6_final.gds build/signoff/$(LANE)/report.json \
 	  $(SIGNOFF_INPUTS) -- signoff run signoff/$(TOP).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
-# The lane's whole run, beside the top's flow, which needs only the lane's views
 signoff-lane-run:
 	$(SIGNOFF_STEP) --out build/signoff/$(LANE) --after $(LANE_ECO_RESULTS)/6_final.gds $(SIGNOFF_INPUTS) \
-	  -- signoff run signoff/$(LANE).toml -j 6 $(SIGNOFF_FLAGS)
+	  -- signoff run signoff/$(LANE).toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS)
 
-# The top from synthesis to its final layout, ECO rounds included
+# The top from synthesis to its final layout
 signoff-top-layout:
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-route
-	$(MAKE) --no-print-directory top-slack TOP_SLACK_OUT=build/signoff/$(TOP)_slack
-	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=base TOP_ECO_VARIANT=eco TOP_SLACK_OUT=build/signoff/$(TOP)_slack
-	$(call signoff_slack,eco,build/signoff/$(TOP)_eco_slack)
-	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco TOP_ECO_VARIANT=eco2 \
-	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco_slack TOP_ECO_PORTS=1
-	$(call signoff_slack,eco2,build/signoff/$(TOP)_eco2_slack)
-	$(MAKE) --no-print-directory top-eco TOP_ECO_FROM=eco2 TOP_ECO_VARIANT=eco3 \
-	  TOP_SLACK_OUT=build/signoff/$(TOP)_eco2_slack TOP_ECO_PORTS=1 \
-	  TOP_ECO_TEST_BUFFER=BUFx4f_ASAP7_75t_SL TOP_ECO_SWAP_MARGIN=30 TOP_ECO_TDO_DELAYS=3
-	$(call signoff_slack,eco3,build/signoff/$(TOP)_eco3_slack)
-	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco3 TOP_FIX_VARIANT=eco4 TOP_FIX_SLACK=build/signoff/$(TOP)_eco3_slack
-	$(call signoff_slack,eco4,build/signoff/$(TOP)_eco4_slack)
-	$(MAKE) --no-print-directory top-fix TOP_FIX_FROM=eco4 TOP_FIX_VARIANT=eco5 TOP_FIX_SLACK=build/signoff/$(TOP)_eco4_slack
-	$(MAKE) --no-print-directory top-grid TOP_GRID_FROM=eco5
+	$(MAKE) --no-print-directory top-slack
+	$(MAKE) --no-print-directory top-fix
 
 # ---------------------------------------------------------------------------
 # Hand-off views of both levels, from the final layouts and the extracted
@@ -412,7 +317,7 @@ signoff-top-layout:
 # timing view is written one corner a session, like the lane's, from the
 # flow's final constraints without their driving cells.
 HANDOFF := build/views
-HANDOFF_TOP := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_GRID_VARIANT)
+HANDOFF_TOP := $(TOP_FIX_RESULTS)
 HANDOFF_LANE := $(LANE_BUILD)/results/asap7/$(LANE)/eco
 HANDOFF_LIBS_slow := $(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)
 HANDOFF_LIBS_typical := $(subst _SS_,_TT_,$(LANE_SS_LIBS)) $(TOP_MACRO_LIBS) $(call lane_view_lib,typical)
