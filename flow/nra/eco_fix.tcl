@@ -333,6 +333,11 @@ foreach end $ends {
 }
 puts "eco: [llength $removed] hold buffers taken out: $removed"
 
+# Repair hold on the extracted wires. The base flow's margin left an SRAM
+# address pin 0.5 ps short at FF on sign-off's wires.
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+report_worst_slack -min -digits 4
+
 # Give the far registers of a clock leaf a buffer of their own, beside the
 # leaf's buffer on the same parent net, so that their latency hardly moves.
 # The leaf's wire reaches up to 25 um from its buffer, and sign-off reads
