@@ -128,10 +128,10 @@ Top grid
    * - M5 to M6, M2 to M5, M1 to M2, M4 to M5 at the SRAMs
      - at every crossing, the grid generator's default arrays
 
-The grid is built at the floorplan by ``flow/nra/pdn.tcl``, and the M8
-straps by the descriptor SRAM by ``flow/nra/desc_straps.tcl`` after it. The
-grid ECO (``make top-grid``, ``flow/nra/grid_eco.tcl``) builds it again on the
-routed layout and proves that nothing below M8 moved.
+The whole grid is built at the floorplan, before any signal is placed or
+routed: ``flow/nra/pdn.tcl`` lays the straps and cut arrays, and
+``flow/nra/desc_straps.tcl`` adds the M8 straps by the descriptor SRAM after
+it.
 
 Lane grid
 ~~~~~~~~~
@@ -180,9 +180,9 @@ and M6 straps at 5.4 um because the crossbars and prefix adders draw the most
 current under the busiest M5 and M6 routing, and every strap there costs them
 tracks.
 
-The top routes signals on M7, but none over a lane, and the grid ECO proves
-this before it adds metal. The dense M7 straps over the lanes therefore cost no
-signal tracks. They stand beside the middle of each pin because the solver
+The top routes signals on M7, but none over a lane, since the lane grid's M7
+straps fill the lanes' outlines. They cost no signal tracks that the top's
+nets would otherwise take over the lanes. They stand beside the middle of each pin because the solver
 loads each lane pin at its middle, so the current that reaches a pin elsewhere
 must run along the thin pin to get there.
 
@@ -570,14 +570,15 @@ SRAM draws 5.16 mW and the clock root, mux, trunk and delay cells about
 Timing across the grid change
 -----------------------------
 
-The grid ECO changes no signal wire. Before it adds metal, it proves that no
-signal wire or via of the routed layout reaches M7 over a lane. Afterwards it
-checks that the supply metal up to M7 is unchanged but for the new straps and
-cuts over the lanes, and on ``ir1`` it reported "the grid below M7 is
-unchanged but for 0 strap ends". The netlist and signal wires after the grid
-ECO are therefore those of the timing ECO before it, and the slack below moved
-with the fourth timing ECO, not with the grid. When a whole run on a new
-layout ends, add its row to the table.
+Up to release 1.0 and in the clean rebuild, the M7 straps over the lanes and
+the M8 straps by the descriptor SRAM were added after routing by a grid ECO,
+which changed no signal wire and checked that the supply metal below M8 came
+back unchanged. It could not move a strap, so where the regular grid's M7
+strap of the other rail stood too near, a lane got only half of one rail's
+pairs. The whole grid is now built at the floorplan, each lane gets all 51
+straps of each rail, and the signal wires are routed around it from the
+start. The slack below moved with the timing ECO rounds of those layouts,
+not with the grid.
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +622,16 @@ Top, VSS, before (top final) and after (top ir1):
 .. image:: ../runs/nra_ir_vss_paths_before.png
 
 .. image:: ../runs/nra_ir_vss_paths_after.png
+
+Top, VDD and VSS, with the whole grid built at the floorplan (the routed base
+layout of commit f2335e7, before its timing ECO, at 372.1 mW). The worst VDD
+node is still the descriptor SRAM, and the worst VSS node lane 0, whose M7
+straps per rail went from 62 to 51 when the core grid's own straps left the
+lanes:
+
+.. image:: ../runs/nra_ir_vdd_grid.png
+
+.. image:: ../runs/nra_ir_vss_grid.png
 
 Lane, VDD and VSS (lane virus). The lane had no IR fix, so each map stands for
 both before and after. The lane is drawn at twice the top's pixels per um.
@@ -674,6 +685,12 @@ With the final virus and the final layouts, the two levels read as follows.
      - 1.30% (9.09 mV, lane 0)
      - 1.5%
      - top final b
+   * - top, grid at the floorplan
+     - 372.1 mW (lanes at 68.88 mW each)
+     - 1.30% (9.11 mV, descriptor SRAM)
+     - 1.31% (9.19 mV, lane 0)
+     - 1.5%
+     - base layout of commit f2335e7, ``--only power,ir``
    * - lane
      - 68.9 mW
      - 0.483% (3.38 mV)
@@ -689,8 +706,10 @@ Not yet checked
 ---------------
 
 The kit's DRC deck, LVS and the router's check passed on the final top
-layout, new straps included, in the release run (``runs/signoff-release.rst``).
-What follows is still open or only estimated.
+layout of release 1.0, the grid ECO's straps included
+(``runs/signoff-release.rst``). They have not yet run on a layout whose grid
+is built at the floorplan, where pdngen lays the lane straps and their cut
+arrays. What follows is still open or only estimated.
 
 * The top counts each lane at the 71.6 mW of the lane's previous whole run,
   above its 68.9 mW at the final virus, so its drop at the lanes errs on the

@@ -307,3 +307,24 @@ Each run that decided something has a record beside this table.
      - 0 (deck and router)
      - 301,592 die
      - ``clean-rebuild.rst``
+   * - top, base layouts A and B of the flow for release 1.1 (commits f4c10b1,
+       f2335e7), slack and electrical
+     - nra
+     - GDS
+     - -13.5 (A), -20.6 (B) (SS, extracted)
+     - -0.313 (A), -2.037 (B)
+     - +7.2 (A, read without the trunk's wires), -76.2 (B, tdo, shift, FF)
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``top-base-closure.rst``, ``top-repeatable.rst``
+   * - top, layout B after its one timing ECO, slack and electrical
+     - nra
+     - GDS
+     - +5.2 (SS, extracted)
+     - 0
+     - -76.1 (tdo, shift, FF)
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``top-base-closure.rst``
