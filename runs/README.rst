@@ -328,3 +328,25 @@ Each run that decided something has a record beside this table.
      - 0 (router)
      - 301,592 die
      - ``top-base-closure.rst``
+   * - top, base layout D of the flow for release 1.1 (commit 99e62fa's
+       scripts), slack and electrical
+     - nra
+     - GDS
+     - -44.0 (SS, extracted)
+     - -13.67
+     - +11.1 (func, FF)
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``top-base-closure.rst``
+   * - top, layout D after its one timing ECO (commit 39d0c28), slack and
+       electrical pass
+     - nra
+     - GDS
+     - +1.3 (SS, extracted)
+     - 0
+     - +13.2 (func, FF)
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``top-base-closure.rst``

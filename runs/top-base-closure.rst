@@ -39,8 +39,9 @@ At placement (ideal clocks, SS, the same netlist):
      - +106.2 ps
      - +267.0 ps
 
-No later slack run of a routed base layout shows a path from
-``m_axis_tready`` among its misses.
+No later slack run of a routed base layout shows a miss into the clock-gate
+enables. The other branch, to the gathers and the egress stall register,
+missed by up to 12.2 ps in layout D (below).
 
 Names of the trunk's and the scan tree's nets
 ---------------------------------------------
@@ -85,8 +86,18 @@ above at SS, TT and FF in the three modes.
      - -64.6 ps, 1,161 ends, all ``s_axis`` inputs into ``u_ingress``
      - -114.3 ps, tdo in shift and capture
      - 20 pins, worst on data nets (0.393 and 0.356 ns)
+   * - D: C with tdo's hold set after the clock tree (commit 99e62fa's flow)
+     - -44.0 ps, 687 ends: 684 ``s_axis`` inputs into ``u_ingress``, and
+       ``m_axis_tready`` into ``u_egress.stall`` (-12.2 ps) and two gathers'
+       ``slot_hold[0]`` (-2.3 and -0.1 ps)
+     - +11.1 ps (func, FF); tdo and every SRAM pin met
+     - 7 pins, all on data nets, worst
+       ``u_bus_stage0.g_part[0].part_data[111]`` 0.344 ns; none on test_mode's
+       net
 
-Three causes stand out:
+Layouts B, C and D come from the same netlist and floorplan, and their
+setup misses at the ingress differ only with the placement's small changes.
+Four causes stand out:
 
 * **The ingress inputs.** Each failing path from ``s_axis`` carries a string
   of hold buffers (ten on ``s_axis_tkeep[93]`` in B, 41 ps each at SS). The
@@ -104,7 +115,10 @@ Three causes stand out:
   (``balance: tdo held to 506.8 ps after the falling edge of tck``).
 * **test_mode's net.** The repair after the clock tree left it on a chain of
   BUFx4 cells (0.362 ns at sign-off). With a tree of its own, built at
-  placement like scan_en's, its pins were not among the two worst of C.
+  placement like scan_en's, none of its pins is over the limit in D.
+* **m_axis_tready's other branch.** With the port's buffer at its pin, the
+  branch to the gathers' hold registers and the egress stall register now
+  crosses about 190 um from the port, and misses by up to 12.2 ps in D.
 
 The timing ECO on B
 -------------------
@@ -139,6 +153,44 @@ without the hold repair, which came after):
 The ECO closed setup and slew in one round. tdo's hold is now set in the base
 flow, and the ECO now also repairs hold on sign-off's wires for the SRAM
 address pin.
+
+The timing ECO on D
+-------------------
+
+The same ``make top-fix``, now with the hold repair, on layout D and its slack
+run (the flow and chain of commit 39d0c28), then the slack run on its result
+(``-D variant=final``):
+
+::
+
+   eco: 0 detours taken out
+   eco: slew repair added 10 cells
+   eco: 239 hold buffers taken out
+   eco: rerouting 3431 nets
+   eco: 0 router violations after, 0 rerouted nets without wire
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (func, SS)
+     - Hold (worst)
+     - Slew
+     - Slack and electrical
+   * - D, base
+     - -44.0 ps, 687 ends
+     - +11.1 ps (FF)
+     - 7 pins over, worst 0.344 ns
+     - FAIL, FAIL
+   * - D after the ECO
+     - +1.3 ps (``s_axis_tdata[914]`` into ``u_ingress.beat_data[914]``)
+     - +13.2 ps (FF)
+     - none over, worst 0.307 ns
+     - PASS, PASS
+
+One ECO round on the routed base closes slack and electrical, so ``make
+signoff`` needs no second round. The setup margin it leaves is small, and
+it rests on the ECO's removal of the ingress hold buffers.
 
 Power grid
 ----------
@@ -225,7 +277,9 @@ of commit f4c10b1:
      - 3 min
    * - slack and electrical run on the base layout (``-j 6``)
      - 31 min
-   * - timing ECO to GDS (layout B)
-     - about 15 min
+   * - timing ECO to GDS (layouts B and D)
+     - 12 to 15 min
+   * - slack and electrical run on the ECO's layout (``-j 12``)
+     - 27 min
    * - power and IR run (``-j 3``, beside a slack run)
      - 18 min power, 61 min IR
