@@ -138,6 +138,8 @@ bits 0 to n-1. ``s_axis_tlast`` may mark the end of a page and is ignored.
      - reserved
      - accepted and dropped
 
+Bits not named here are ignored.
+
 A LEVELS or VALUES beat may hold any number of pairs or values from 0 to the
 full beat. The lane joins them into a continuous sequence of its column, so
 pages of any size can be sent.
@@ -285,7 +287,8 @@ goes on as follows.
    * - Case
      - What the block does
    * - r > n or d > D
-     - the level is clamped to n or D before the rules are applied; error bit 0
+     - the level is clamped to n or D before the level rules and the
+       skipped-depth check are applied; error bit 0
    * - r = k > 0 where the previous pair of the column has d < def_elem[k], or
        r > 0 on the column's first pair
      - the pair is taken as it stands; error bit 1
@@ -312,11 +315,14 @@ takes data, and stops all lanes meanwhile.
 Rates
 -----
 
-Each lane retires eight pairs a cycle while its levels, values and output keep
-pace, so the block retires up to 32 pairs a cycle. A lane writes at most one
-256-bit word a cycle of output, so columns with short lists, deep nesting or
-wide values run at the rate that their output allows. The egress sends at most
-one line a cycle.
+Each lane retires eight pairs a cycle once its pipeline is full, while its
+levels, values and output keep pace, so the block retires up to 32 pairs a
+cycle. The START, the pipeline and the egress add to this. Without
+backpressure a flat column of 16,384 8-bit pairs alone on one lane sends its
+summary line 2,091 cycles after its START is accepted, 43 more than the 2,048
+cycles of its pairs. A lane writes at most one 256-bit word a cycle of output,
+so columns with short lists, deep nesting or wide values run at the rate that
+their output allows. The egress sends at most one line a cycle.
 
 A START holds the ingress while the block reads the eight words of its
 descriptor, one a cycle, so ``s_axis_tready`` is 0 in the eight cycles after a
@@ -325,6 +331,9 @@ it in its input queue. A lane always has room once every column started on it
 has sent its summary line, so on such a lane the next beat, if it is offered,
 is accepted exactly nine cycles after the START. A lane that is still busy can
 hold the port longer, as "Producer rules" describes.
+
+A CONFIG holds the ingress while its eight words are written, so
+``s_axis_tready`` is 0 in the seven cycles after a CONFIG is accepted.
 
 Egress
 ------
@@ -339,25 +348,30 @@ Resets
 
 ``rst_n`` resets every core register. Its assertion and release are both
 synchronized to ``clk``, so the core enters reset two to four cycles after
-``rst_n`` falls and leaves it a few cycles after ``rst_n`` rises. While the core
-is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and the first beat
-offered after release is accepted once ``s_axis_tready`` rises. A core reset
-drops every column in progress and every queued line. The descriptors are not
-cleared; their contents after a reset are those last written. It leaves the
-test access port as it is, and stops a memory BIST run, whose status then reads
-as not done.
+``rst_n`` falls, and ``s_axis_tready`` rises five or six ``clk`` cycles after
+``rst_n`` rises. While the core is in reset ``s_axis_tready`` and
+``m_axis_tvalid`` are 0, and the first beat offered after release is accepted
+once ``s_axis_tready`` rises. A core reset drops every column in progress and
+every queued line. The descriptors are not cleared; their contents after a
+reset are those last written. A CONFIG accepted fewer than eight cycles before
+the core enters reset can leave its descriptor partly written, so write it
+again after the reset. A core reset leaves the test access port as it is, and
+stops a memory BIST run, whose status then reads as not done.
 
 ``trst_n`` resets the test access port, its instruction register and the BIST
 start bit, at once and whether or not ``tck`` runs. It leaves the core as it is,
 and a BIST run already started goes on to its end. After ``trst_n`` rises the
 instruction is IDCODE. Reaching Test-Logic-Reset through ``tms`` has the same
-effect. ``tdo`` is 0 outside the Shift-IR and Shift-DR states.
+effect. ``tdo`` is 0 outside the Shift-IR and Shift-DR states. ``trst_n`` also
+sets ``tdo`` to 0 at once.
 
 Test access port
 ----------------
 
-The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001. Instructions not listed select the bypass register.
+The port follows IEEE 1149.1, except that the manufacturer field of IDCODE
+(bits 11:1) is 0, since the block has no JEP106 code. It has a 4-bit
+instruction register, which captures 0001. Instructions not listed select the
+bypass register.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +384,10 @@ The port follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - 32 bits, 0x1A55E001
    * - MBIST_CTRL
      - 0010
-     - 1 bit, the BIST start bit; a rise of the bit starts one run. A bit
-       left at 1 across a core reset starts nothing: write 0, then 1
+     - 1 bit, the BIST start bit; a rise of the bit starts one run. A rise of
+       the bit while ``rst_n`` is low starts nothing. A bit left at 1 across a
+       core reset starts nothing: write 0, then 1. Capture-DR loads the
+       current bit.
    * - MBIST_STATUS
      - 0011
      - 30 bits, read only: bit 0 is done, bits 29:1 are the fail bits of the

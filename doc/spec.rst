@@ -244,8 +244,8 @@ Bandwidth
      - one line a cycle. The egress queue moves a line in two cycles.
 
 The sustained workload has four columns of 16-bit values with one list depth,
-lists of mean length 8 and a quarter of the leaves null, with beats interleaved
-across the lanes. At 8 pairs a cycle a lane needs the following.
+lists of mean length 8 and a quarter of the leaves null, with one beat of each
+lane in turn. At 8 pairs a cycle a lane needs the following.
 
 .. list-table::
    :header-rows: 1
