@@ -553,12 +553,25 @@ Clock
 The clock enters at the southwest corner, passes the clock mux and runs on a
 buffered trunk east along the band to its centre. From there an H reaches the
 four lane clock pins, each at the middle of its lane's south edge, so every lane
-sees the same trunk length. The trunk uses a non-default rule of double width and
-spacing on M6 for its east-west runs and M7 for its north-south runs, with large
-buffers about 70 um apart, spread along it rather than crowded at the corner. The
-path to the far lane's pin is about 425 um east and 130 um north, about 555 um in
-all. The top's own registers hang off the trunk and are balanced to the lane
-ports.
+sees the same trunk length. The trunk and the H use a non-default rule of double
+width and spacing on M6 for their east-west runs and M7 for their north-south
+runs. The path to the far lane's pin is about 425 um east and 130 um north,
+about 555 um in all.
+
+The flow places the buffers of the trunk and the H itself, before the clock tree
+is built. A buffer beside the clock mux drives the trunk, which runs north to
+40 um above the south edge, east to midway between the clock pins of lanes 1
+and 2, and north to the centre of the H, 50 um below the lanes' clock pins.
+Along each run of the trunk and each arm of the H, BUFx16f_ASAP7_75t_SL buffers
+stand evenly spaced at most 120 um apart, the last at the run's end. At the H,
+under each lane's clock pin, one such buffer drives the pin, and two taps
+(BUFx4f_ASAP7_75t_SL) beside it drive the top's clock gates and registers
+nearest that lane. The top's logic east of the gap between lanes 2 and 3 takes
+a branch of its own along the band, with its two taps at the middle of that
+logic. Every SRAM's clock pin has a tap beside it, fed from a buffer shared
+with the other SRAMs nearest the same lane or branch. The clock tree is built
+only below the taps and the clock gates, and the top's own registers are
+balanced to the lane ports.
 
 .. list-table::
    :header-rows: 1
