@@ -86,12 +86,12 @@
       "+test=random +seed=2",
       "+test=short_lists",
       "+test=odd_pages",
-      "+test=column_change",
-      "+test=errors",
+      "+test=column_change+stall_queue",
+      "+test=errors+surplus",
       "+test=core_reset",
       "+test=bist",
-      "+test=bist_fault",
-      "+test=tap_reset"
+      "+test=bist_fault+status_reset",
+      "+test=tap_reset+tap_update"
     ]
   },
   "spec": "doc/spec.rst",

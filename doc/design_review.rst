@@ -150,7 +150,7 @@ plusargs.
      - high
      - New lines pass a non-empty queue. A summary line is queued behind any
        queued line, so it still leaves last.
-     - ``+test=sustained``, ``FIGURE pairs_per_cycle_after_stall``
+     - ``+test=sustained``, ``FIGURE pairs_per_cycle_after_release``
    * - S3
      - Ping-pong banks of unequal capacity deadlock the ingress when values
        follow their levels. A tile bank of 2,048 pairs handed over only when

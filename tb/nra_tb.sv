@@ -139,6 +139,19 @@ module nra_tb;
   longint window_begin = -1;
   longint window_end = -1;
   longint window_entries = 0;
+  bit count_levels = 0;
+  longint levels_counted = 0;
+
+  // Egress order and START cycles, for runs that judge the order of lines
+  typedef struct {
+    int tag;
+    logic [3:0] stream;
+    bit last;
+    longint at;
+  } egress_entry_t;
+  bit log_egress = 0;
+  egress_entry_t egress_log[$];
+  longint started_at[int];
 
   // Generate the core clock from +period_ns
   initial begin
@@ -249,12 +262,14 @@ module nra_tb;
         in_flight[tag] = record;
         closed_at.delete(tag);
         dead.delete(tag);
+        started_at[tag] = cycle;
         if (phase_first < 0) begin
           phase_first = cycle;
           phase_first_time = $realtime;
         end
       end
       BEAT_LEVELS: begin
+        if (count_levels) levels_counted += bytes;
         if (open_column[lane] != null) open_column[lane].add_levels(s_axis_tdata, bytes);
         else miss($sformatf("bench: LEVELS on lane %0d outside a column", lane));
       end
@@ -352,6 +367,7 @@ module nra_tb;
     line.data = m_axis_tdata;
     line.keep = m_axis_tkeep;
     line.last = m_axis_tlast;
+    if (log_egress) egress_log.push_back('{tag, line.stream, line.last, cycle});
     if (!in_flight.exists(tag)) begin
       if (dead.exists(tag) && cycle <= reset_grace_until) return;
       if (closed_at.exists(tag)) begin
@@ -489,6 +505,24 @@ module nra_tb;
     end
   endtask
 
+  // Wait like wait_idle, but report a hang without ending the run
+  task automatic wait_settled(input longint limit, input string label, output bit settled);
+    longint start;
+    foreach (stimulus.problems[i]) miss(stimulus.problems[i]);
+    stimulus.problems.delete();
+    start = cycle;
+    settled = 1;
+    while (stimulus.queue.size() > 0 || s_axis_tvalid === 1'b1 || in_flight.num() > 0 || lanes_open()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        miss($sformatf("%s: not finished after %0d cycles", label, limit));
+        report_state();
+        settled = 0;
+        return;
+      end
+    end
+  endtask
+
   function automatic void report_rate(input string label);
     $display("%s: %0d pairs in %0d columns, cycles %0d to %0d", label, phase_pairs, phase_columns,
              phase_first, phase_last);
@@ -503,6 +537,7 @@ module nra_tb;
   tap_plan tap_pending = new();
   int tap_issued = 0;
   int tap_completed = 0;
+  int tap_edges = 0;
   logic [63:0] tap_result;
 
   // Drive tms and tdi after the falling edge of tck, sample tdo at the rising edge
@@ -521,6 +556,7 @@ module nra_tb;
         tms = plan[i].mode;
         tdi = plan[i].data_in;
         @(posedge tck);
+        tap_edges++;
         if (plan[i].sample) begin
           if ($isunknown(tdo)) miss($sformatf("tdo unknown in bit %0d of a scan", position));
           result[position] = tdo;
@@ -541,6 +577,7 @@ module nra_tb;
       2: tap_pending.reset_by_tms();
       3: tap_pending.capture_only(1'b0);
       4: tap_pending.capture_only(1'b1);
+      5: tap_pending.scan_to_update(length, data_in);
       default: tap_pending.scan(kind == 1, length, data_in, split);
     endcase
     tap_issued++;
@@ -594,6 +631,23 @@ module nra_tb;
     logic [63:0] value;
     tap_shift(1'b0, 30, 64'h0, value);
     status = value[29:0];
+  endtask
+
+  // Scan a 1 into the BIST start bit and stop tck at 0 right after its falling edge in Update-DR
+  task automatic stop_in_update(output longint edge_cycle);
+    logic [63:0] unused;
+    tap_run(5, 1, 64'h1, unused);
+    @(negedge tck);
+    tck_running = 0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    edge_cycle = cycle;
+  endtask
+
+  // Start tck again; its first rising edge takes Update-DR to Run-Test/Idle
+  task automatic restart_tck();
+    tck_running = 1;
+    @(posedge tck);
   endtask
 
   // Macro behind each fail bit of MBIST_STATUS, counted from bit 1
@@ -760,6 +814,7 @@ module nra_tb;
 
   task automatic test_sustained();
     real first_rate;
+    real backlog_rate;
     real after_rate;
     longint released;
     int pairs_per_lane;
@@ -801,17 +856,29 @@ module nra_tb;
     repeat (40) @(posedge clk);
     ready_hold = 0;
     released = cycle;
+    levels_counted = 0;
+    count_levels = 1;
     window_entries = 0;
     window_begin = released + 100;
     window_end = window_begin + 512;
     $display("sustained: egress stalled for 40 cycles, released at cycle %0d", released);
     wait_idle(200000, "sustained workload after the stall");
+    count_levels = 0;
     report_rate("sustained after stall");
     check(phase_last >= window_end, $sformatf("traffic ended at cycle %0d, inside the window", phase_last));
-    after_rate = real'(window_entries) / real'(window_end - window_begin);
-    $display("FIGURE pairs_per_cycle_after_stall %0.2f", after_rate);
+
+    // Values sent in the window include the backlog of the stall, so they can exceed the rate
+    // at which the block retires pairs. Only pairs accepted after the release give a rate.
+    backlog_rate = real'(window_entries) / real'(window_end - window_begin);
+    $display("FIGURE egress_values_per_cycle_after_stall %0.2f", backlog_rate);
+    check(backlog_rate >= first_rate / 2.0,
+          $sformatf("values sent after the stall %0.2f a cycle, below half of %0.2f", backlog_rate, first_rate));
+    after_rate = real'(levels_counted) / real'(phase_last - released);
+    $display("sustained: %0d pairs accepted after the release at cycle %0d, last summary at %0d", levels_counted,
+             released, phase_last);
+    $display("FIGURE pairs_per_cycle_after_release %0.2f", after_rate);
     check(after_rate >= first_rate / 2.0,
-          $sformatf("rate after the stall %0.2f is below half of %0.2f", after_rate, first_rate));
+          $sformatf("rate after the release %0.2f is below half of %0.2f", after_rate, first_rate));
   endtask
 
   task automatic test_virus();
@@ -1312,6 +1379,297 @@ module nra_tb;
     report_rate("after the TAP reset");
   endtask
 
+  task automatic test_surplus();
+    byte unsigned leaves[$];
+    int surplus_lanes[3] = '{3, 0, 1};
+    int clean_lanes[3] = '{0, 2, 3};
+    beat_t nothing;
+    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    repeat (10) leaves.push_back(8'h01);
+
+    for (int width_code = 0; width_code < 3; width_code++) begin
+      column_job job;
+      string label;
+      bit settled;
+      label = $sformatf("surplus at %0d bits", 8 << width_code);
+
+      // send ten valid leaves, their values, then 1,000 values more before END
+      stimulus.push_config(2, stimulus.flat(1, width_code, 32'h0A00_0000 + 32'h0010_0000 * width_code), 0);
+      job = stimulus.custom_job(surplus_lanes[width_code], 2, leaves, 0, 4'b1000);
+      job.extra_values = 1000;
+      stimulus.lanes[surplus_lanes[width_code]].jobs.push_back(job);
+      begin_phase();
+      stimulus.schedule_jobs(0, 0);
+
+      // queue a clean column on another lane behind the END
+      stimulus.push_config(3, stimulus.nested(2, width_code, 32'h0A80_0000 + 32'h0010_0000 * width_code), 0);
+      stimulus.add_job(clean_lanes[width_code], 3, 100, stimulus.random_source(), stimulus.full_pages());
+      stimulus.schedule_jobs(0, 0);
+      $display("%s: lane %0d, 10 valid leaves and 1010 values, then a column on lane %0d", label,
+               surplus_lanes[width_code], clean_lanes[width_code]);
+
+      // report a hang and clear it with a core reset, so that every width is tried
+      wait_settled(3000, label, settled);
+      if (!settled) begin
+        $display("%s: core reset to free the block at cycle %0d", label, cycle);
+        core_reset(20, 0, nothing);
+        continue;
+      end
+      report_rate(label);
+      check(phase_columns == 2, $sformatf("%s: %0d columns completed, not 2", label, phase_columns));
+    end
+  endtask
+
+  task automatic test_tap_update();
+    longint edge_cycle;
+    longint fell;
+    longint low_from;
+    int low_cycles;
+    logic [63:0] value;
+    logic [29:0] status;
+    bit open;
+    beat_t nothing;
+    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    read_idcode("at the start");
+
+    // select MBIST_CTRL and clear the start bit
+    descriptor_lost = '1;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift(1'b0, 1, 64'h0, value);
+    fork
+      time_closed_ingress();
+    join_none
+
+    // expect the run from the falling edge in Update-DR, with tck held at 0
+    stop_in_update(edge_cycle);
+    $display("tap update: tck stopped after its falling edge in Update-DR at cycle %0d", edge_cycle);
+    fell = -1;
+    while (cycle < edge_cycle + 300) begin
+      @(posedge clk);
+      if (fell < 0 && s_axis_tready === 1'b0) fell = cycle;
+    end
+    if (fell >= 0) $display("tap update: s_axis_tready fell %0d cycles after the falling edge", fell - edge_cycle);
+    if (fell < 0) begin
+      check(0, "tap update: no BIST run in 300 cycles with tck stopped after Update-DR");
+    end else begin
+      check(fell <= edge_cycle + BIST_START_CYCLES,
+            $sformatf("tap update: s_axis_tready fell %0d cycles after the falling edge in Update-DR, not within %0d",
+                      fell - edge_cycle, BIST_START_CYCLES));
+    end
+    restart_tck();
+    $display("tap update: tck running again at cycle %0d", cycle);
+    finish_bist("tck stopped in Update-DR", '0, edge_cycle);
+
+    // repeat with a core reset before the next rising edge of tck
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift(1'b0, 1, 64'h0, value);
+    descriptor_lost = '1;
+    stop_in_update(edge_cycle);
+    repeat (2) @(posedge clk);
+    $display("tap update: rst_n asserted at cycle %0d, tck stopped since cycle %0d", cycle + 1, edge_cycle);
+    core_reset(20, 0, nothing);
+    open = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (s_axis_tready === 1'b1) begin
+        open = 1;
+        break;
+      end
+    end
+    check(open, "tap update: s_axis_tready rises after the core reset");
+    repeat (50) @(posedge clk);
+    restart_tck();
+    $display("tap update: tck running again at cycle %0d", cycle);
+
+    // expect no run from a bit written before the reset
+    low_cycles = 0;
+    low_from = -1;
+    repeat (3000) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b1) begin
+        if (low_from < 0) low_from = cycle;
+        low_cycles++;
+      end
+    end
+    check(low_cycles == 0,
+          $sformatf("tap update: s_axis_tready low for %0d cycles from cycle %0d after the core reset, %s", low_cycles,
+                    low_from, "a run from a start bit written before it"));
+    tap_instruction(IR_MBIST_STATUS);
+    read_status(status);
+    check(status == '0, $sformatf("tap update: status 0x%08h after the core reset, not 0", status));
+    $display("tap update: status 0x%08h after the core reset", status);
+
+    // check that the block works on
+    for (int lane = 0; lane < 4; lane++) begin
+      stimulus.push_config(lane, stimulus.random_shape(lane, lane % 3, 0), 0);
+      stimulus.add_job(lane, lane, 200, stimulus.random_source(), stimulus.full_pages());
+    end
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+    wait_idle(10000, "columns after the start bit runs");
+    report_rate("after the start bit runs");
+  endtask
+
+  task automatic test_stall_queue();
+    byte unsigned y_pairs[$];
+    byte unsigned x_pairs[$];
+    column_job job;
+    longint released;
+    int x_summary;
+    int late;
+    int first_late;
+    longint drain;
+    longint drain_limit;
+    longint origin;
+    string order_text;
+
+    // Build column Y with three depths and column X with two, both of 8-bit values, with null
+    // and empty lists, null leaves and no error.
+    y_pairs = '{8'h07, 8'h37, 8'h27, 8'h16, 8'h37, 8'h00, 8'h01, 8'h02, 8'h13, 8'h14,
+                8'h25, 8'h07, 8'h37, 8'h37, 8'h36, 8'h27, 8'h17, 8'h07, 8'h37};
+    x_pairs = '{8'h05, 8'h25, 8'h24, 8'h15, 8'h00, 8'h01, 8'h02, 8'h13, 8'h05, 8'h25,
+                8'h25, 8'h15, 8'h24, 8'h05, 8'h14, 8'h25, 8'h05, 8'h15, 8'h25};
+    origin = cycle;
+    stimulus.push_config(0, stimulus.nested(3, 0, 32'h0B00_0000), 0);
+    stimulus.push_config(1, stimulus.nested(2, 0, 32'h0B80_0000), 0);
+    wait_idle(1000, "configuration");
+
+    // stall the link, then column Y on lane 1 as tag 0, with its values in two beats
+    log_egress = 1;
+    egress_log.delete();
+    while (cycle < origin + 134) @(posedge clk);
+    ready_hold = 1;
+    stimulus.next_tag = 0;
+    job = stimulus.custom_job(1, 0, y_pairs, 0, 4'b0000);
+    job.pages.value_sizes = '{6};
+    stimulus.lanes[1].jobs.push_back(job);
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+
+    // send column X on lane 2 as tag 1, long after Y's lines are finished
+    while (cycle < origin + 734) @(posedge clk);
+    job = stimulus.custom_job(2, 1, x_pairs, 0, 4'b0000);
+    stimulus.lanes[2].jobs.push_back(job);
+    stimulus.schedule_jobs(0, 0);
+    while (cycle < origin + 1334) @(posedge clk);
+    ready_hold = 0;
+    released = cycle;
+    $display("stall queue: Y started at cycle %0d, X at %0d, egress released at %0d",
+             started_at.exists(0) ? started_at[0] : -1, started_at.exists(1) ? started_at[1] : -1, released);
+    wait_idle(3000, "columns behind the stall");
+    report_rate("columns behind the stall");
+
+    // check that Y's lines, queued before X's summary existed, all leave ahead of it
+    x_summary = -1;
+    foreach (egress_log[i]) if (egress_log[i].tag == 1 && egress_log[i].last) x_summary = i;
+    late = 0;
+    first_late = -1;
+    foreach (egress_log[i]) begin
+      if (egress_log[i].tag == 0 && x_summary >= 0 && i > x_summary) begin
+        if (first_late < 0) first_late = i;
+        late++;
+      end
+    end
+    check(x_summary >= 0, "stall queue: summary of X (tag 1) not seen");
+    order_text = "";
+    if (late > 0) begin
+      order_text = $sformatf("stall queue: %0d lines of Y (tag 0) left after the summary of X (tag 1) at cycle %0d",
+                             late, egress_log[x_summary].at);
+      order_text = $sformatf("%s, the first of stream %0d at cycle %0d", order_text, egress_log[first_late].stream,
+                             egress_log[first_late].at);
+    end
+    check(late == 0, order_text);
+    foreach (egress_log[i]) begin
+      $display("stall queue: line %0d at cycle %0d, tag %0d stream %0d%s", i, egress_log[i].at, egress_log[i].tag,
+               egress_log[i].stream, egress_log[i].last ? ", summary" : "");
+    end
+
+    // Stall a long 32-bit column on lane 0 until the queue and the lane are full. The
+    // queue's lines must then leave at its rate of one line in two cycles. The bound adds
+    // half of that, which makes it the time in which a full queue empties at the sustained rate.
+    stimulus.push_config(2, stimulus.flat(0, 2, 32'h0C00_0000), 0);
+    wait_idle(1000, "configuration");
+    ready_hold = 1;
+    stimulus.add_job(0, 2, 4096, stimulus.plain_source(0), stimulus.full_pages());
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+    while (phase_first < 0 || cycle < phase_first + 2000) @(posedge clk);
+    egress_log.delete();
+    ready_hold = 0;
+    released = cycle;
+    $display("stall queue: lane 0 stalled for 2000 cycles, %0d beats still queued, released at cycle %0d",
+             stimulus.queue.size(), released);
+    wait_idle(5000, "column after a long stall");
+    report_rate("column after a long stall");
+    drain = (egress_log.size() >= QUEUE_LINES) ? egress_log[QUEUE_LINES - 1].at - released : -1;
+    $display("FIGURE stall_drain_cycles %0d", drain);
+    drain_limit = QUEUE_LINE_CYCLES * QUEUE_LINES * 3 / 2;
+    check(drain >= 0 && drain <= drain_limit,
+          $sformatf("stall queue: %0d lines took %0d cycles after the release, more than %0d", QUEUE_LINES, drain,
+                    drain_limit));
+    for (int i = 0; i < egress_log.size() && i < QUEUE_LINES + 8; i += 4) begin
+      $display("stall queue: line %0d after the release at cycle %0d", i + 1, egress_log[i].at);
+    end
+    log_egress = 0;
+  endtask
+
+  task automatic test_status_reset();
+    logic [29:0] status;
+    logic [29:0] planted;
+    int offsets[3] = '{1, 8, 16};
+    beat_t nothing;
+    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    read_idcode("at the start");
+    planted = (30'(1) << 2) | 30'h1;
+    sram_fault_pkg::stuck_copies = '{fail_bit_macro(2)};
+    $display("status reset: fault planted in %s, fail bit 2", fail_bit_macro(2));
+
+    // drop rst_n early, midway and late in the tck cycle of Select-DR-Scan
+    foreach (offsets[pass]) begin
+      int edges;
+      longint fell;
+      longint capture;
+      string label;
+      label = $sformatf("status reset %0d", pass + 1);
+      run_bist(label, 30'(1) << 2);
+      edges = tap_edges;
+      fell = -1;
+      capture = -1;
+      fork
+        read_status(status);
+        begin
+          wait (tap_edges == edges + 1);
+          repeat (offsets[pass]) @(posedge clk);
+          fell = cycle + 1;
+          core_reset(20, 0, nothing);
+        end
+        begin
+          wait (tap_edges == edges + 2);
+          capture = cycle;
+        end
+      join
+      $display("%s: rst_n fell at cycle %0d, tck rose into Capture-DR at %0d, read 0x%08h", label, fell, capture,
+               status);
+      check(capture - fell >= 5, $sformatf("bench: %s: the core was not in reset before Capture-DR", label));
+      check(status == '0 || status == planted,
+            $sformatf("%s: read 0x%08h with the core reset in Select-DR-Scan, not 0 or 0x%08h%s", label, status,
+                      planted, (status == 30'h1) ? ": done with the fail bit gone" : ""));
+      read_status(status);
+      check(status == '0, $sformatf("%s: later read 0x%08h, not 0", label, status));
+    end
+    sram_fault_pkg::stuck_copies.delete();
+
+    // check that the block works on
+    for (int lane = 0; lane < 4; lane++) begin
+      stimulus.push_config(lane, stimulus.random_shape(lane, lane % 3, 0), 0);
+      stimulus.add_job(lane, lane, 200, stimulus.random_source(), stimulus.full_pages());
+    end
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+    wait_idle(10000, "columns after the status reads");
+    report_rate("after the status reads");
+  endtask
+
   // Check the reference model on hand-worked cases
   task automatic check_model();
     string found[$];
@@ -1321,8 +1679,95 @@ module nra_tb;
     $display("model: %0d hand-worked cases, %0d differences", cases, found.size());
   endtask
 
+  // Run one test. Each watchdog is about four times the test's length on a block that meets its rates.
+  task automatic run_test(input string name);
+    case (name)
+      "sustained": begin
+        watchdog_cycles = cycle + 15000;
+        test_sustained();
+      end
+      "virus": begin
+        watchdog_cycles = cycle + 22000;
+        test_virus();
+      end
+      "flat_virus": begin
+        watchdog_cycles = cycle + 10000;
+        test_flat_virus();
+      end
+      "random": begin
+        watchdog_cycles = cycle + 15000;
+        test_random();
+      end
+      "short_lists": begin
+        watchdog_cycles = cycle + 5000;
+        test_short_lists();
+      end
+      "odd_pages": begin
+        watchdog_cycles = cycle + 6000;
+        test_odd_pages();
+      end
+      "column_change": begin
+        watchdog_cycles = cycle + 30000;
+        test_column_change();
+      end
+      "errors": begin
+        watchdog_cycles = cycle + 4000;
+        test_errors();
+      end
+      "core_reset": begin
+        watchdog_cycles = cycle + 10000;
+        test_core_reset();
+      end
+      "bist": begin
+        watchdog_cycles = cycle + 30000;
+        test_bist();
+      end
+      "bist_fault": begin
+        watchdog_cycles = cycle + 50000;
+        test_bist_fault();
+      end
+      "tap_reset": begin
+        watchdog_cycles = cycle + 15000;
+        test_tap_reset();
+      end
+      "surplus": begin
+        watchdog_cycles = cycle + 15000;
+        test_surplus();
+      end
+      "tap_update": begin
+        watchdog_cycles = cycle + 40000;
+        test_tap_update();
+      end
+      "stall_queue": begin
+        watchdog_cycles = cycle + 20000;
+        test_stall_queue();
+      end
+      "status_reset": begin
+        watchdog_cycles = cycle + 60000;
+        test_status_reset();
+      end
+      default: miss($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Split a chain of tests such as errors+surplus
+  function automatic void split_tests(input string chain, ref string names[$]);
+    string name;
+    name = "";
+    for (int i = 0; i < chain.len(); i++) begin
+      if (chain[i] == "+") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(chain[i])};
+      end
+    end
+    names.push_back(name);
+  endfunction
+
   initial begin
     longint idle_from;
+    string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     stimulus = new(seed);
@@ -1333,58 +1778,17 @@ module nra_tb;
     check_model();
     bench_start();
 
-    // each watchdog is about four times the run's length on a block that meets its rates
-    case (test_name)
-      "sustained": begin
-        watchdog_cycles = 15000;
-        test_sustained();
+    // run each test of the chain in turn, from an open link and a reset test access port
+    split_tests(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        ready_mode = READY_ALWAYS;
+        ingress_gap_percent = 0;
+        tap_reset_by_tms();
       end
-      "virus": begin
-        watchdog_cycles = 22000;
-        test_virus();
-      end
-      "flat_virus": begin
-        watchdog_cycles = 10000;
-        test_flat_virus();
-      end
-      "random": begin
-        watchdog_cycles = 15000;
-        test_random();
-      end
-      "short_lists": begin
-        watchdog_cycles = 5000;
-        test_short_lists();
-      end
-      "odd_pages": begin
-        watchdog_cycles = 6000;
-        test_odd_pages();
-      end
-      "column_change": begin
-        watchdog_cycles = 30000;
-        test_column_change();
-      end
-      "errors": begin
-        watchdog_cycles = 4000;
-        test_errors();
-      end
-      "core_reset": begin
-        watchdog_cycles = 10000;
-        test_core_reset();
-      end
-      "bist": begin
-        watchdog_cycles = 30000;
-        test_bist();
-      end
-      "bist_fault": begin
-        watchdog_cycles = 50000;
-        test_bist_fault();
-      end
-      "tap_reset": begin
-        watchdog_cycles = 15000;
-        test_tap_reset();
-      end
-      default: miss($sformatf("unknown test %s", test_name));
-    endcase
+      $display("run %s from cycle %0d", names[i], cycle);
+      run_test(names[i]);
+    end
 
     // nothing may follow the last summary
     idle_from = lines_accepted;

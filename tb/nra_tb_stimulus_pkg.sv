@@ -745,6 +745,12 @@ package nra_tb_stimulus_pkg;
       step(1'b0, 1'b0, 1'b0);
     endfunction
 
+    // Shift a data register and end in Update-DR, for a caller that holds tck there
+    function void scan_to_update(input int length, input logic [63:0] data_in);
+      scan(1'b0, length, data_in);
+      void'(steps.pop_back());
+    endfunction
+
     // Capture and update a register without shifting it
     function void capture_only(input bit instruction);
       step(1'b1, 1'b0, 1'b0);

@@ -9,6 +9,15 @@ package nra_tb_timing_pkg;
   // cycles of stages that carry the start to the lanes' collars and their done back
   localparam int BIST_CLOSED_CYCLES = 2569;
 
+  // clk cycles from the update of the BIST start bit until s_axis_tready falls: up to three edges
+  // through the two-flop synchronizer, one for the rise detector, and the rest for the run's first
+  // stage and the registered s_axis_tready
+  localparam int BIST_START_CYCLES = 10;
+
+  // egress queue: lines held, and cycles to move one line through its single-port banks
+  localparam int QUEUE_LINES = 32;
+  localparam int QUEUE_LINE_CYCLES = 2;
+
   // Follow s_axis_tready through the descriptor read of each accepted START
   class start_watch;
     bit pending = 0;
