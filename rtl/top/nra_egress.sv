@@ -145,7 +145,9 @@ module nra_egress
   // port, or, while the port is stalled, it is written into the queue through
   // the same line mux. Lines from the slots pass the queue. The queue's head
   // goes only when no slot has a line, and may be picked in the last cycle of
-  // its read, since the head registers load on the same edge.
+  // its read, since the head registers load on the same edge. While the port
+  // is stalled a picked head yields to any slot with a line. The head can't
+  // go back into the queue, and holding the pick would stop every write.
   //
   // A summary line with lines queued ahead of it may only enter the queue, and
   // is picked only while the queue has room. Nothing but the pick enters the
@@ -167,7 +169,7 @@ module nra_egress
   assign load = !m_axis_tvalid || m_axis_tready;
   assign consumed = pick_offered && load;
   assign advance_ready = pick_offered || (port_state == PORT_WRITE) || !pick_valid;
-  assign advance_stalled = (pick_offered && !m_axis_tvalid) || (port_state == PORT_WRITE) || !pick_valid;
+  assign advance_stalled = (pick_offered && !m_axis_tvalid) || (port_state == PORT_WRITE) || !pick_valid || (pick_head && (eligible != '0));
   assign advance = m_axis_tready ? advance_ready : advance_stalled;
 
   always_ff @(posedge clk) begin
@@ -195,7 +197,9 @@ module nra_egress
 
   // Write the picked line while the port stalls, two halves in two cycles.
   // If the port takes the line meanwhile, the write is dropped uncommitted.
-  assign read_start = (port_state == PORT_IDLE) && (queue_lines != '0) && !head_valid;
+  // The next read may start as the head leaves into an empty output register,
+  // which takes it whatever tready does.
+  assign read_start = (port_state == PORT_IDLE) && (queue_lines != '0) && (!head_valid || (pick_head && !m_axis_tvalid));
   assign write_start = (port_state == PORT_IDLE) && !read_start && (pick_slot != '0) && (pick_queue_only || stall) && !queue_full;
 
   always_ff @(posedge clk) begin
@@ -270,7 +274,8 @@ module nra_egress
 
   // The head line keeps its first half in flops and its second half in the
   // banks' read data, which holds until the next read. No read starts while
-  // the head is valid.
+  // the head is valid, unless the head is loading into an empty output
+  // register.
   logic head_clk;
 
   clock_gate u_head_gate (
