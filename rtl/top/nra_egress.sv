@@ -75,6 +75,8 @@ module nra_egress
   logic [SLOTS-1:0][META_BITS-1:0] slot_meta;
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] choice_slot;
+  logic head_ready;
+  logic head_first;
   logic choice_head;
   logic choice_queue_only;
   logic [SLOTS-1:0] pick_slot;
@@ -144,10 +146,13 @@ module nra_egress
   // One picked line at a time stands in front of the port. It leaves on the
   // port, or, while the port is stalled, it is written into the queue through
   // the same line mux. Lines from the slots pass the queue. The queue's head
-  // goes only when no slot has a line, and may be picked in the last cycle of
-  // its read, since the head registers load on the same edge. While the port
-  // is stalled a picked head yields to any slot with a line. The head can't
-  // go back into the queue, and holding the pick would stop every write.
+  // goes ahead of the slots unless the port is stalled, so that after a stall
+  // the queue drains at one line in three cycles while the slots keep the
+  // other two. The head may be picked in the last cycle of its read, since
+  // the head registers load on the same edge. While the port is stalled the
+  // head goes only when no slot has a line, and a picked head yields to any
+  // slot with a line. The head can't go back into the queue, and holding the
+  // pick would stop every write.
   //
   // A summary line with lines queued ahead of it may only enter the queue, and
   // is picked only while the queue has room. Nothing but the pick enters the
@@ -159,8 +164,10 @@ module nra_egress
     end
   end
 
-  assign choice_slot = round_robin(eligible, pick_first);
-  assign choice_head = (eligible == '0) && (head_valid || (port_state == PORT_READ)) && !pick_head;
+  assign head_ready = (head_valid || (port_state == PORT_READ)) && !pick_head;
+  assign head_first = head_ready && !stall;
+  assign choice_slot = head_first ? '0 : round_robin(eligible, pick_first);
+  assign choice_head = head_ready && (!stall || (eligible == '0));
   assign choice_queue_only = ((choice_slot & slot_last) != '0) && !queue_empty;
 
   // tready arrives late, so it only selects between two prepared terms
