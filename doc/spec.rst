@@ -302,9 +302,12 @@ The egress queue absorbs stalls of the link and does not carry the normal flow.
 Its four single-port banks take 512 bits a cycle, so a line takes two cycles to
 write and two to read. During a stall it fills at half a line a cycle, and the
 lanes slow to that rate. A queue of N lines lasts about 2N cycles of stall, and
-then the lanes stop. Once the link runs again, new lines go straight out and the
-queue drains in the cycles the link has to spare, about a third of them at the
-sustained rate, so a full queue is empty again after roughly 3N cycles.
+then the lanes stop. Once the link runs again, new lines go straight out, but
+the queue's head goes ahead of them whenever it has been read. The queue then
+sends one line in three cycles (a two-cycle read and the cycle that sends it)
+and the lanes keep the other two, so a full queue is empty again about 3N
+cycles after the stall at the sustained rate, and sooner when the lanes have
+little to send.
 
 Contexts and completion
 -----------------------
