@@ -11,6 +11,7 @@ module lane_f_dense (
   input  logic write_end,
   input  logic [31:0] write_received,
   output logic word_ok,
+  input  logic levels_drained,
 
   // staging memories
   output logic [1:0] mem_ce,
@@ -28,6 +29,7 @@ module lane_f_dense (
   output logic values_ready,
   output logic column_end,
   output logic [31:0] received,
+  output logic dropped,
   output logic [255:0] window_low,
   output logic [255:0] window_high
 );
@@ -37,12 +39,15 @@ module lane_f_dense (
   logic [6:0] writer_count;
   logic writer_end;
   logic [31:0] writer_received;
+  logic writer_dropped;
+  logic column_dropped;
 
   // reader tile
   logic [6:0] reader_count;
   logic [6:0] reader_index;
   logic reader_end;
   logic [31:0] reader_received;
+  logic reader_dropped;
 
   // value window, with the last word read left in the memory output
   logic [255:0] low_word;
@@ -64,7 +69,10 @@ module lane_f_dense (
   logic [6:0] current_index;
   logic current_end;
   logic [31:0] current_received;
+  logic current_dropped;
+  logic room;
   logic write_fire;
+  logic discard;
   logic [255:0] read_word;
   logic exhausted;
   logic inject_low;
@@ -104,12 +112,17 @@ module lane_f_dense (
     current_index = handover ? 7'd0 : reader_index;
     current_end = handover ? writer_end : reader_end;
     current_received = handover ? writer_received : reader_received;
+    current_dropped = handover ? writer_dropped : reader_dropped;
   end
 
-  // accept from the repacker
+  // Accept from the repacker. Drop a word that finds the writer's tile full after
+  // the received pairs have drained, because it lies beyond every valid leaf that
+  // the lane holds. The column then reports error bit 3.
   always_comb begin
-    word_ok = !fill_end && (fill_count != 7'd64);
-    write_fire = write_valid && word_ok;
+    room = fill_count != 7'd64;
+    word_ok = !fill_end && (room || levels_drained);
+    write_fire = write_valid && !fill_end && room;
+    discard = write_valid && !fill_end && !room && levels_drained;
   end
 
   // report the window to the crossbar stage
@@ -120,6 +133,7 @@ module lane_f_dense (
     values_ready = (!need_low || low_valid) && (!need_high || spare_valid || read_valid);
     column_end = reader_end;
     received = reader_received;
+    dropped = reader_dropped;
   end
 
   // Once the column's values have all been read, a missing word is filled with
@@ -202,19 +216,27 @@ module lane_f_dense (
       writer_count <= 7'd0;
       writer_end <= 1'b0;
       writer_received <= 32'd0;
+      writer_dropped <= 1'b0;
+      column_dropped <= 1'b0;
       reader_count <= 7'd0;
       reader_index <= 7'd0;
       reader_end <= 1'b0;
       reader_received <= 32'd0;
+      reader_dropped <= 1'b0;
     end else begin
       writer_bank <= fill_bank;
       writer_count <= fill_count + 7'(write_fire);
       writer_end <= fill_end || write_end;
       if (write_end) begin
         writer_received <= write_received;
+        writer_dropped <= column_dropped || discard;
+        column_dropped <= 1'b0;
+      end else if (discard) begin
+        column_dropped <= 1'b1;
       end
       reader_count <= current_count;
       reader_received <= current_received;
+      reader_dropped <= current_dropped;
       if (skip || retire) begin
         reader_index <= current_count;
       end else begin

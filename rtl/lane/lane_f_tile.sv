@@ -28,7 +28,8 @@ module lane_f_tile (
   output logic item_ctx,
   output logic [3:0] item_pairs,
   output logic [63:0] item_word,
-  input  logic item_take
+  input  logic item_take,
+  output logic idle
 );
 
   localparam logic [1:0] ITEM_WORD = 2'd0;
@@ -284,6 +285,11 @@ module lane_f_tile (
 
   always_ff @(posedge skid_clk) begin
     skid_word <= arrive_word;
+  end
+
+  // report an empty buffer with no item in flight
+  always_comb begin
+    idle = reader_done && !writer_filled && !issue_valid && !arrive_valid && !skid_valid;
   end
 
   // present the oldest item

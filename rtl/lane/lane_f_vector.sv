@@ -28,6 +28,7 @@ module lane_f_vector (
   input  logic values_ready,
   input  logic column_end,
   input  logic [31:0] received,
+  input  logic dropped,
   input  logic [255:0] window_low,
   input  logic [255:0] window_high,
   output logic advance_pop,
@@ -66,6 +67,7 @@ module lane_f_vector (
   logic [31:0] received_total;
   logic values_missing;
   logic values_left;
+  logic values_dropped;
 
   logic is_vector;
   logic is_start;
@@ -158,6 +160,7 @@ module lane_f_vector (
       received_total <= 32'd0;
       values_missing <= 1'b0;
       values_left <= 1'b0;
+      values_dropped <= 1'b0;
     end else if (in_take) begin
       if (is_start) begin
         elem_total <= '0;
@@ -179,6 +182,7 @@ module lane_f_vector (
         received_total <= received;
         values_missing <= leaf_total > received;
         values_left <= received > leaf_total;
+        values_dropped <= dropped;
       end
     end
   end
@@ -218,7 +222,7 @@ module lane_f_vector (
   // waits, because the next START cannot clear them before the END is accepted.
   always_comb begin
     vec_final = elem_total;
-    vec_summary = {124'd0, values_left, values_missing, skipped_seen, above_seen, received_total, leaf_total, slot_total, pair_total};
+    vec_summary = {124'd0, values_left || values_dropped, values_missing, skipped_seen, above_seen, received_total, leaf_total, slot_total, pair_total};
   end
 
 endmodule

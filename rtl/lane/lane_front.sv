@@ -94,6 +94,8 @@ module lane_front
   logic [1:0][7:0] tile_addr;
   logic [63:0] tile_wdata;
   logic [1:0][63:0] tile_rdata;
+  logic tile_idle;
+  logic levels_drained;
 
   // dense staging
   logic [1:0] dense_ce;
@@ -104,6 +106,7 @@ module lane_front
   logic values_ready;
   logic column_end;
   logic [31:0] received;
+  logic values_dropped;
   logic [255:0] window_low;
   logic [255:0] window_high;
   logic advance_pop;
@@ -285,7 +288,8 @@ module lane_front
     .item_ctx(item_ctx),
     .item_pairs(item_pairs),
     .item_word(item_word),
-    .item_take(item_take)
+    .item_take(item_take),
+    .idle(tile_idle)
   );
 
   sram_256x64 u_tile0 (
@@ -351,6 +355,17 @@ module lane_front
 
   assign value_credit = value_pop;
 
+  // Note when every received pair but those the level repacker carries has passed
+  // the crossbar stage. Full dense staging then holds only values left over, and
+  // its writer drops further words rather than stall the ingress until END.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      levels_drained <= 1'b0;
+    end else begin
+      levels_drained <= !level_head_valid && tile_idle && !decoded_valid && !scanned_valid && !placed_valid;
+    end
+  end
+
   // dense staging
   lane_f_dense u_dense (
     .clk(clk),
@@ -361,6 +376,7 @@ module lane_front
     .write_end(value_write_end),
     .write_received(value_write_received),
     .word_ok(value_word_ok),
+    .levels_drained(levels_drained),
     .mem_ce(dense_ce),
     .mem_we(dense_we),
     .mem_addr(dense_addr),
@@ -374,6 +390,7 @@ module lane_front
     .values_ready(values_ready),
     .column_end(column_end),
     .received(received),
+    .dropped(values_dropped),
     .window_low(window_low),
     .window_high(window_high)
   );
@@ -535,6 +552,7 @@ module lane_front
     .values_ready(values_ready),
     .column_end(column_end),
     .received(received),
+    .dropped(values_dropped),
     .window_low(window_low),
     .window_high(window_high),
     .advance_pop(advance_pop),
