@@ -295,7 +295,14 @@ goes on as follows.
    * - a valid leaf with no dense value left at the column's END
      - the leaf takes the value 0, and its validity bit stays 1; error bit 2
    * - dense values left over at the column's END
-     - they are dropped; error bit 3
+     - they are dropped; error bit 3. Values beyond the valid leaves of the
+       LEVELS beats received are dropped as they arrive once the lane's dense
+       staging is full, without waiting for END
+   * - VALUES sent ahead of the LEVELS beat whose valid leaves take them,
+       against the producer rules
+     - values that find the dense staging full are dropped as left over; error
+       bit 3. Later valid leaves take the values kept after them, or 0 without
+       error bit 2 when none is left
 
 Producer rules
 --------------

@@ -343,6 +343,12 @@ fill at 1,024, the value queue would back up, and the ingress would stop with a
 VALUES beat at its head while the tile bank still waits for the level beats
 behind it. Handing over a part-filled bank keeps both readers moving.
 
+Values beyond the column's valid leaves can fill both dense banks while the
+reader waits for leaves that never come. The writer then drops each further
+word once every pair received has left the tile buffer and the scans, since
+under the producer rules such a value follows every leaf that could take it.
+The dropped values still count as received, so END reports them as left over.
+
 Egress ordering
 ---------------
 
