@@ -89,7 +89,7 @@ reason = "beats are framed by their kind and count in tuser and tkeep, so the in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.start_bit*"]
-reason = "the TAP's BIST start bit enters a two-flop synchronizer on the core clock"
+reason = "the TAP's BIST start bit, updated on the falling edge of tck in Update-DR, enters a two-flop synchronizer on the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,7 +116,7 @@ reason = "test_mode holds the core out of reset during scan, so rst_n reaches on
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 resets the TAP controller, instruction and BIST start bit at once, and trst_n is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset whatever the timing of the release"
+reason = "IEEE 1149.1 resets the TAP controller, instruction and BIST start bit at once, and trst_n is released with tms high or tck stopped, so the controller stays in Test-Logic-Reset, where the instruction and the start bit take their reset values again on every falling edge, whatever the timing of the release"
 
 # IR drop: VDD and VSS bumps in turn on a 50 um grid, both rails in every
 # column, over the M9 straps that the grid script lays over the block.

@@ -75,7 +75,8 @@ module nra_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // update the instruction and the start bit on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -85,7 +86,7 @@ module nra_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_bit <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
