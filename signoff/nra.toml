@@ -99,7 +99,7 @@ reason = "BIST done enters a two-flop synchronizer on tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.lane_fail_seen*", "collar_fail_stage*"]
-reason = "the fail bits, and the top collars' fail bits in their stage registers by the TAP, are held from done until the next start or core reset, and the TAP captures them only while the synchronized done is 1"
+reason = "the lanes' fail bits, loaded only from a start until the cycle after done, and the top collars' fail bits in their stage registers, cleared only by the next start, are held from done until the next start whatever the core reset does, and the TAP captures them only while the synchronized done is 1"
 
 [[crossing]]
 scheme = "reset"

@@ -158,11 +158,12 @@ module reset_xcheck_tb;
     data_out = tdo;
   endtask
 
-  // Read IDCODE, then the captured instruction, checking tdo at every step
+  // Read IDCODE, the captured instruction and the BIST status, checking tdo at every step
   initial begin
     logic out;
     logic [31:0] idcode;
     logic [3:0] captured;
+    logic [29:0] status;
     repeat (3) @(posedge tck);
     @(negedge tck);
     trst_n = 1'b1;
@@ -190,6 +191,30 @@ module reset_xcheck_tb;
     if (idcode !== EXPECTED_IDCODE || captured !== 4'b0001) begin
       unknowns++;
       $display("MISS the test access port read IDCODE 0x%08h and capture %04b", idcode, captured);
+    end
+
+    // Read MBIST_STATUS before any run, whose fail bits have no reset
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int position = 0; position < 4; position++) begin
+      tap_step(position == 3, IR_MBIST_STATUS[position], out);
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int position = 0; position < 30; position++) begin
+      tap_step(position == 29, 1'b0, out);
+      status[position] = out;
+    end
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    $display("xcheck: MBIST_STATUS 0x%08h before any run", status);
+    if (status !== '0) begin
+      unknowns++;
+      $display("MISS MBIST_STATUS read 0x%08h before any run", status);
     end
     tap_done = 1;
   end

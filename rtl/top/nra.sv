@@ -602,17 +602,23 @@ module nra
       collar_start <= '0;
       lane_bist_start <= '0;
       collar_done_stage <= '0;
-      collar_fail_stage <= '0;
       lane_done_stage <= '0;
       lane_fail_stage <= '0;
     end else begin
       collar_start <= {MACROS_TOP{bist_collar_start}};
       lane_bist_start <= {LANES{bist_lane_start}};
       collar_done_stage <= collar_done;
-      collar_fail_stage <= collar_fail;
       lane_done_stage <= lane_bist_done;
       lane_fail_stage <= lane_bist_fail;
     end
+  end
+
+  // Each top collar's fail bit is kept from one start to the next, because a
+  // core reset clears the collar's own bit before done has fallen at tck. The
+  // collar's bit only rises within a run, so the running OR equals it, and the
+  // start beside the collar clears both on the same edge.
+  always_ff @(posedge core_clk) begin
+    collar_fail_stage <= ~collar_start & (collar_fail_stage | collar_fail);
   end
 
   // test access port

@@ -57,13 +57,21 @@ module nra_bist
     end
   end
 
-  // capture the lanes' status
+  // capture the lanes' done bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_done_seen <= '0;
-      lane_fail_seen <= '0;
     end else begin
       lane_done_seen <= lane_done;
+    end
+  end
+
+  // The lanes' fail bits load only while a run goes on, up to the cycle after
+  // done, and a core reset leaves them as they are. Done reaches tck two edges
+  // after the reset clears it, and a status read in that time must still find
+  // the run's fail bits.
+  always_ff @(posedge clk) begin
+    if (busy) begin
       lane_fail_seen <= lane_fail;
     end
   end
