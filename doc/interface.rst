@@ -378,7 +378,9 @@ Test access port
 The port follows IEEE 1149.1, except that the manufacturer field of IDCODE
 (bits 11:1) is 0, since the block has no JEP106 code. It has a 4-bit
 instruction register, which captures 0001. Instructions not listed select the
-bypass register.
+bypass register. The instruction and the BIST start bit take their new values
+on the falling edge of ``tck`` in Update-IR and Update-DR, so a run starts even
+if ``tck`` stops low right after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,10 @@ nine for the stages that carry the start out to the lanes' memories and their
 done back. Done reaches MBIST_STATUS through two ``tck`` flops. Every status
 read whose scan leaves Run-Test/Idle after ``s_axis_tready`` has risen shows
 done, and no read shows it while ``s_axis_tready`` is still 0. Done stays 1
-until the next run or core reset.
+until the next run or core reset. A core reset clears done but not the fail
+bits, so a read captured in the two ``tck`` cycles before the cleared done
+reaches the port still shows the last run's done with its fail bits, and a
+later read shows not done.
 
 Scan
 ----

@@ -432,9 +432,10 @@ scan chains, like the synchronizers.
      - two-flop synchronizer (``bit_sync``), then a rise detector on ``clk``
    * - BIST status
      - ``clk`` to ``tck``
-     - done is synchronized into ``tck``. The fail bits are held from done until
-       the next start or core reset and are read as data only while the
-       synchronized done is 1.
+     - done is synchronized into ``tck``. The fail bits change only between a
+       start and the cycle after done, and a core reset leaves them as they
+       are, so they are held from done until the next start and are read as
+       data only while the synchronized done is 1.
    * - core reset
      - ``rst_n`` to ``clk``
      - ``reset_sync`` as above
