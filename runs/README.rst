@@ -350,3 +350,23 @@ Each run that decided something has a record beside this table.
      - 0 (router)
      - 301,592 die
      - ``top-base-closure.rst``
+   * - lane, RTL of aa553cb, slack and electrical
+     - nra_lane
+     - GDS
+     - +29.1 (SS, extracted)
+     - 0
+     - +7.5
+     -
+     - 0 (router)
+     - 32,170 die, 55,401 cells after synthesis
+     - ``rtl-mends.rst``
+   * - lane, mended RTL (commit dccfe20), slack and electrical
+     - nra_lane
+     - GDS
+     - +33.7 (SS, extracted)
+     - 0
+     - +6.6
+     -
+     - 0 (router)
+     - 32,170 die, 56,656 cells after synthesis
+     - ``rtl-mends.rst``
