@@ -153,7 +153,8 @@ Reset
 both its assertion and its release to ``clk``, so you can drive it from any
 source, but ``clk`` must run while it is low, because the core's registers
 reset on ``clk`` edges. The core enters reset two to four cycles after
-``rst_n`` falls and leaves it a few cycles after it rises. While the core is
+``rst_n`` falls, and ``s_axis_tready`` rises five or six cycles after
+``rst_n`` rises. While the core is
 in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and the first beat
 offered after the release is taken as soon as ``s_axis_tready`` rises. A core
 reset drops every column and queued line, keeps the descriptors, stops a
@@ -296,8 +297,9 @@ reset registers are not in any chain.
 Test access port and memory BIST
 --------------------------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register
-that captures 0001. Its instructions are IDCODE (0001, reads 0x1A55E001),
+The test access port follows IEEE 1149.1, except that the manufacturer field
+of IDCODE is 0 (Interface, section "Test access port"). It has a 4-bit
+instruction register that captures 0001. Its instructions are IDCODE (0001, reads 0x1A55E001),
 MBIST_CTRL (0010), MBIST_STATUS (0011) and BYPASS (1111), and every other code
 selects the bypass register. Interface, sections "Test access port" and
 "Memory BIST", give the registers in full.
@@ -320,7 +322,9 @@ written (``bist-netlist.rst``). The fail bits, from bit 1 up, are the
 descriptor table, the egress queue banks 0 to 3, then for each lane from 0 to
 3 its tile buffers 0 and 1, dense staging 0 and 1 and output staging 0 and 1.
 A start bit left at 1 across a core reset starts nothing, so write 0 and then
-1 for the next run.
+1 for the next run. A core reset clears done but keeps the fail bits until the
+next start, so a status read captured just after the reset can still show the
+last run's done with its fail bits.
 
 On the final netlists of both levels, a clean run read status 0x00000001, and
 a fault planted in lane 2's second dense staging bank alone read 0x00200001,
