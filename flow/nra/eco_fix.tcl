@@ -434,4 +434,21 @@ if {$open > 0 || $markers > 0} {
   write_db [file rootname $::env(FLOW_ECO_ODB)]-failed.odb
   utl::error FLW 913 "the ECO left $markers router violations and $open nets without wire"
 }
+
+# Rename every net that bears the name of a cell. The netlist reader of the
+# sign-off checks refuses such a pair, and the extraction then misses the net:
+# port_split.tcl names its copied gates' nets like the gates.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name "${name}_net"
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name "_"
+  }
+  $net rename $new_name
+  puts "eco: net $name renamed $new_name"
+  incr renamed
+}
+puts "eco: $renamed nets renamed apart from cells"
 write_db $::env(FLOW_ECO_ODB)
