@@ -40,7 +40,7 @@ CHECK_RTL := $(call design_list,$(TOP_DESIGN),["files"])
 # A missing input fails the check by name
 check_inputs = for file in $(1); do [ -r $$file ] || { echo "FAIL: missing input $$file"; exit 1; }; done
 
-.PHONY: checks check-flat check-clock check-slvt check-power check-scan check-reset check-bist
+.PHONY: checks check-flat check-start-hold check-clock check-slvt check-power check-scan check-reset check-bist
 
 $(CHECK_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -54,8 +54,8 @@ $(CHECK_CELLS): scripts/cell_models.py
 define flat_run
 FLAT_TOP=$(TOP) FLAT_CORNER=$(1) FLAT_LIBS="$(CHECK_LIBS_$(1))" \
 FLAT_NETLISTS="$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)" FLAT_BLOCK_INSTANCES="$(CHECK_LANE_COPIES)" \
-FLAT_BLOCK_SPEF=$(CHECK_LANE_SPEF_$(1)) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) FLAT_SDC=$(CHECK_FLAT_SDC) \
-$(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) $(2) 2>&1 | tee $(CHECKS_WORK)/$(basename $(notdir $(2)))_$(1).log
+FLAT_BLOCK_SPEF=$(CHECK_LANE_SPEF_$(1)) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) FLAT_SDC=$(or $(3),$(CHECK_FLAT_SDC)) \
+$(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) $(2) 2>&1 | tee $(CHECKS_WORK)/$(basename $(notdir $(2)))_$(1)$(if $(3),_$(basename $(notdir $(3)))).log
 endef
 
 # Setup and hold at the slow and fast corners; both corners run before a miss fails
@@ -64,6 +64,16 @@ check-flat:
 	status=0; \
 	$(call flat_run,SS,scripts/flat_timing.tcl) || status=1; \
 	$(call flat_run,FF,scripts/flat_timing.tcl) || status=1; \
+	exit $$status
+
+# The start crossing's hold in shift and capture, where one clock drives both
+# ends, timed without the constraints' exception
+check-start-hold:
+	mkdir -p $(CHECKS_WORK)
+	status=0; \
+	for mode in shift capture; do \
+	  $(call flat_run,FF,scripts/start_hold.tcl,constraints/$(TOP)_$$mode.sdc) || status=1; \
+	done; \
 	exit $$status
 
 # Insertion delay and skew across partitions, at the slow corner
@@ -136,7 +146,7 @@ check-bist: $(CHECK_CELLS)
 # All of them, each run whatever the others gave
 # ---------------------------------------------------------------------------
 
-CHECKS := check-flat check-clock check-slvt check-power check-scan check-reset check-bist
+CHECKS := check-flat check-start-hold check-clock check-slvt check-power check-scan check-reset check-bist
 
 checks:
 	@failed=""; \
