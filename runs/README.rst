@@ -370,3 +370,34 @@ Each run that decided something has a record beside this table.
      - 0 (router)
      - 32,170 die, 56,656 cells after synthesis
      - ``rtl-mends.rst``
+   * - lane, mended RTL, whole run in ``make signoff`` (commit 1cd7bef)
+     - nra_lane
+     - signed off
+     - +33.7 (SS, extracted)
+     - 0
+     - +6.6
+     -
+     - 0 (router), 0 (deck)
+     - 32,170 die, 56,650 cells after synthesis
+     - ``signoff-mended.rst``
+   * - top, mended RTL, base layout, slack and electrical
+     - nra
+     - GDS
+     - -40.4 (SS, extracted)
+     - -22.1
+     - +10.9
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``signoff-mended.rst``
+   * - top, mended RTL, after its timing ECO, whole run (commit e73c643),
+       SIGNOFF OPEN on the mutant score
+     - nra
+     - signed off but for one open item
+     - +3.1 (SS, extracted)
+     - 0
+     - +13.7
+     -
+     - 0 (router), 0 (deck)
+     - 301,592 die, 40,242 cells after synthesis
+     - ``signoff-mended.rst``

@@ -1,5 +1,5 @@
 RTL mends: value surplus, TAP update edge, stalled egress queue, status after a core reset
-=========================================================================================
+==========================================================================================
 
 Four defects were reproduced in simulation of the frozen RTL (commit c41cfff,
 unchanged up to aa553cb) and mended at their causes. Each has a bench run that
