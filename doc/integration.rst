@@ -30,16 +30,16 @@ southwest corner, and the LEF gives each pin's exact shape.
      - Pins
      - Span
    * - west
-     - M4 (670), M6 (490)
+     - M4 (674), M6 (486)
      - ``s_axis_*``
      - 1,160
-     - y = 77.0 to 174.6 (``s_axis_tkeep`` from 77.0, ``s_axis_tdata`` from
-       97.2); ``s_axis_tlast``, which the block ignores, at y = 2.0
+     - y = 78.0 to 175.5 (``s_axis_tkeep`` from 78.0, ``s_axis_tdata`` from
+       96.1); ``s_axis_tlast``, which the block ignores, at y = 2.0
    * - east
-     - M4 (694), M6 (505)
+     - M4 (689), M6 (510)
      - ``m_axis_*``
      - 1,199
-     - y = 90.0 to 222.2
+     - y = 90.0 to 205.7
    * - south
      - M5
      - ``clk`` at x = 4.0, ``rst_n`` at x = 20.0
@@ -49,15 +49,16 @@ southwest corner, and the LEF gives each pin's exact shape.
      - M5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``
      - 6
-     - x = 124.4 to 124.9
+     - ``tck`` at x = 97.5, the others at x = 124.5 to 124.9
    * - south
      - M5
      - ``scan_en`` at x = 440.1; ``scan_in[39:0]``, ``scan_out[39:0]``
      - 81
-     - x = 15.4 to 589.9; each lane's eight chains under that lane, the top's
+     - x = 13.4 to 589.9; each lane's eight chains under that lane, the top's
        eight (bits 32 to 39) along the band
 
-The figures come from the top's final layout (``top-signoff-second.rst``).
+The figures come from the final DEF of the delivered layout
+(``runs/signoff-mended.rst``).
 
 Clock
 -----
@@ -77,36 +78,38 @@ across the lanes and the top.
      - FF
      - Run
    * - insertion delay, every register
-     - 459.3 to 543.4 ps
+     - 465.2 to 551.5 ps
      -
      -
-     - ``checks-third.rst`` (flat, both netlists)
+     - ``make checks`` (flat, both netlists)
    * - skew across partitions
-     - 18.7 ps
+     - 17.7 ps
      -
      -
-     - ``checks-third.rst``
+     - ``make checks``
    * - mean arrival at the 2,424 ``clk`` port registers
-     - 491.1 ps
-     - 383.5 ps
-     - 325.9 ps
-     - ``top-signoff-second.rst``
+     - 507.0 ps
+     - 395.4 ps
+     - 335.9 ps
+     - top's whole run
    * - skew among those registers (limit 44.45 ps)
-     - 23.2 ps
-     - 20.6 ps
-     - 18.9 ps
-     - ``top-signoff-second.rst``
+     - 26.4 ps
+     - 25.3 ps
+     - 24.9 ps
+     - top's whole run
    * - mean arrival at the 9 ``tck`` port registers
-     - 235.1 ps
-     - 176.0 ps
-     - 146.5 ps
-     - ``top-signoff-second.rst``
+     - 248.6 ps
+     - 193.8 ps
+     - 166.3 ps
+     - top's whole run
+
+The figures come from the delivered layout (``runs/signoff-mended.rst``).
 
 The port budgets below count from the mean clock arrival at the port
 registers, which lies one insertion delay after the pin. The block's Liberty
 times the ports from the ``clk`` pin, so that delay is included when you time
 the block by its views. When you plan the neighbours by the budgets instead,
-balance their clocks to the registers' arrival (491 ps at SS) and not to the
+balance their clocks to the registers' arrival (507 ps at SS) and not to the
 pin.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. With ``test_mode``
@@ -129,22 +132,28 @@ add a register slice outside if your wire is longer than planned.
      - Worst slack inside, top's final layout
    * - ``s_axis_*`` inputs, ``s_axis_tready``
      - 355 ps
-     - setup -0.4 ps at SS on one end, ``s_axis_tdest[0]`` into the register
-       of ``s_axis_tready``
+     - setup +3.1 ps at SS (``s_axis_tdata[685]``), hold +23.7 ps at FF
+       (``s_axis_tdata[366]``)
    * - ``m_axis_*`` outputs, ``m_axis_tready``
      - 445 ps
-     - setup +102.2 ps at SS (``m_axis_tdata[660]``), hold +58.6 ps at FF
-       (``m_axis_tdata[38]``)
+     - setup +107.8 ps at SS (``m_axis_tdata[320]``), hold +70.4 ps at FF
+       (``m_axis_tdata[35]``); ``m_axis_tready`` setup +16.2 ps at SS
    * - test ports, scan ports
      - 10 ns (half the ``tck`` period)
-     - ``tdo`` hold +54.1 ps at FF, setup +9.49 ns at SS
-       (``scan_out[26]``)
+     - ``tdo`` setup +8.41 ns at SS (func mode), hold +451 ps at FF (shift
+       and capture modes)
 
-The slack figures come from the top's second whole sign-off run
-(``top-signoff-second.rst``). Your neighbour on the west must deliver
+The slack figures come from the top's whole sign-off run on the delivered
+layout (``runs/signoff-mended.rst``). Your neighbour on the west must deliver
 ``s_axis_*`` within 355 ps of the registers' clock, and the bridge must
-capture ``m_axis_*`` with 445 ps left for its wire and setup. ``tdo`` changes
-on the falling edge of ``tck``.
+capture ``m_axis_*`` with 445 ps left for its wire and setup.
+
+``tdo`` changes on the falling edge of ``tck``, and its budget counts to the
+next falling edge, one period after the launch, which suits a tester that
+strobes there. ``tdo`` follows the falling edge at the ``tck`` pin by 1.84 ns
+at SS and 0.93 ns at FF. A receiver on an IEEE 1149.1 chain samples on the
+rising edge in between, so it has half the period less that delay for its
+wire and setup, 8.16 ns at SS with ``tck`` at 50 MHz.
 
 Reset
 -----
@@ -199,26 +208,28 @@ its own rail under it.
      - Value
      - Run
    * - block power, as the top's IR analysis counts it
-     - 383.7 mW (each lane at 71.56 mW, from the lane's previous whole run)
-     - ``signoff-release.rst``
-   * - each lane at the final virus
-     - 68.9 mW (SRAMs 43.2 as sign-off counts them)
-     - ``signoff-release.rst``
+     - 375.8 mW (each lane at 69.3 mW, from the lane's own whole run)
+     - top's whole run
+   * - each lane at the virus
+     - 69.3 mW (SRAMs 43.2 as sign-off counts them)
+     - lane's whole run
    * - current in each rail
-     - 549 mA (686 mA at 1.25 times virus power)
-     - from 384 mW at 0.70 V
+     - 537 mA (671 mA at 1.25 times virus power)
+     - from 375.8 mW at 0.70 V
    * - mean current a bump
-     - 8.7 mA (63 bumps a rail)
-     - from 549 mA
+     - 8.5 mA (63 bumps a rail)
+     - from 537 mA
    * - cell power, virus against the sustained workload
-     - 163.97 mW against 157.85 mW
-     - ``make check-power`` on the netlists before the fourth timing ECO
+     - 166.85 mW against 160.65 mW
+     - ``make checks`` on the final netlists
+
+The runs are those of the delivered layout (``runs/signoff-mended.rst``).
 
 The SRAM figures rest on typical-only macro models and on the specification's
 per-macro access power, so they are estimates. Leakage is under 1 mW at each
 level. The current of single bumps has not been extracted from the solver's
 files, so plan the package with the mean and the IR maps
-(``runs/nra_ir_vdd_after.png``, ``runs/nra_ir_vss_after.png``).
+(``runs/nra_ir_vdd_grid.png``, ``runs/nra_ir_vss_grid.png``, of the same grid on an earlier layout).
 
 IR drop
 -------
@@ -240,34 +251,31 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - Run
    * - top, worst node
      - 1.5%
-     - 1.30% (9.13 mV, descriptor SRAM)
-     - 1.30% (9.09 mV, lane 0)
-     - ``signoff-release.rst``
-   * - top, at the lanes' pins
-     - 1.5%
-     - 1.08% (7.56 mV)
-     - 1.30% (9.09 mV)
-     - ``top-final.rst``
+     - 1.30% (9.10 mV, descriptor SRAM)
+     - 1.32% (9.24 mV, lane 0)
+     - top's whole run
    * - inside a lane
      - 0.9%
-     - 0.483% (3.38 mV)
-     - 0.467% (3.27 mV)
-     - ``signoff-release.rst``
+     - 0.538% (3.77 mV)
+     - 0.489% (3.42 mV)
+     - lane's whole run
    * - bump to lane cell, bound (worst of each level added)
      - 2.4%
-     - 1.78%
-     - 1.77%
+     - 1.84%
+     - 1.81%
      - sum of the rows above
    * - the same at 1.25 times virus power
      - 3%
-     - 2.23%
-     - 2.21%
+     - 2.30%
+     - 2.26%
      - scaled
+
+The runs are those of the delivered layout (``runs/signoff-mended.rst``).
 
 Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
 (package, bumps and the chip's own supply network) therefore belongs to the
 chip and is not part of the block's 3%. At 1.25 times virus power the block
-uses at most 2.23% of its 3% per rail, which leaves about 0.77% (5.4 mV) to
+uses at most 2.30% of its 3% per rail, which leaves about 0.70% (4.9 mV) to
 the chip on each rail. The static analysis at both levels is described in
 ``ir.rst``.
 
@@ -370,18 +378,18 @@ These items are still open.
      - Figure
      - What it means for you
      - Run
-   * - one ``make signoff`` from a clean checkout
-     - not run (about fifteen hours)
-     - the layouts were built stage by stage and signed off as built; a
-       rebuild from the repository alone has not been shown
-     -
-   * - lane power at the top
-     - each lane counted at 71.56 mW, against 68.9 mW at the final virus
-     - the top's power and drop at the lanes are slightly pessimistic
-     - ``signoff-release.rst``
+   * - the top's mutant score
+     - 25 of 30 caught, 26 needed
+     - nothing at the ports: the five survivors change no output under the
+       producer rules (``tb/README.rst``)
+     - top's whole run
    * - current of single bumps
      - not extracted
      - plan the package with the mean per bump
+     -
+   * - the ``--release`` runs
+     - not run on the delivered layout
+     - the release bars need an empty list of open items
      -
 
 The SRAM figures throughout rest on typical-only views and are estimates, and

@@ -709,9 +709,9 @@ while every lane keeps its full rate.
 
 The power check (``make check-power``) simulates both runs on the final netlists
 and prices each over its own traffic window, from the first START accepted to
-the last summary line, at TT. The figures below come from the netlists of the
-lane's second whole sign-off run and of the top after its third timing ECO and
-grid ECO. Each run retires the same pairs a cycle there as on the RTL.
+the last summary line, at TT. The figures below come from the final netlists
+of the delivered layouts (``runs/signoff-mended.rst``). Each run retires the
+same pairs a cycle there as on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -721,14 +721,14 @@ grid ECO. Each run retires the same pairs a cycle there as on the RTL.
      - Cell power
    * - ``+test=virus``
      - 30.76
-     - 163.97 mW
+     - 166.85 mW
    * - ``+test=sustained``
      - 30.12
-     - 157.85 mW
+     - 160.65 mW
 
 A one-depth stimulus without nulls (``+test=flat_virus``) drew 188.98 mW on the
-same netlists, but it lies outside the definition and is kept only as a run at
-the full rate.
+netlists of an earlier layout, but it lies outside the definition and is kept
+only as a run at the full rate.
 
 Test
 ----
