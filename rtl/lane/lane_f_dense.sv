@@ -12,6 +12,9 @@ module lane_f_dense (
   input  logic [31:0] write_received,
   output logic word_ok,
   input  logic levels_drained,
+  input  logic values_idle,
+  input  logic [223:0] tail_word,
+  input  logic [2:0] tail_count,
 
   // staging memories
   output logic [1:0] mem_ce,
@@ -26,6 +29,10 @@ module lane_f_dense (
   input  logic advance_pop,
   input  logic end_wait,
   input  logic retire,
+  input  logic consume,
+  input  logic settle_allowed,
+  input  logic [3:0] reach,
+  output logic settled_short,
   output logic values_ready,
   output logic column_end,
   output logic [31:0] received,
@@ -58,6 +65,13 @@ module lane_f_dense (
   logic read_bank;
   logic issue_valid;
   logic issue_bank;
+
+  // words of the window shown before staging held them
+  logic low_provisional;
+  logic spare_provisional;
+  logic [3:0] low_avail;
+  logic [3:0] spare_avail;
+  logic [28:0] words_owed;
 
   logic reader_done;
   logic writer_filled;
@@ -92,6 +106,18 @@ module lane_f_dense (
   logic [1:0] stored;
   logic skip;
   logic issue;
+  logic drained;
+  logic settle_ready;
+  logic owed;
+  logic [255:0] fresh_word;
+  logic [3:0] fresh_count;
+  logic settle_low;
+  logic settle_high;
+  logic provisional;
+  logic discard_word;
+  logic spare_tail;
+  logic [3:0] low_reach;
+  logic [3:0] high_reach;
   logic wdata_clk;
   logic low_clk;
   logic spare_clk;
@@ -99,6 +125,7 @@ module lane_f_dense (
   localparam logic [1:0] FROM_SPARE = 2'd0;
   localparam logic [1:0] FROM_READ = 2'd1;
   localparam logic [1:0] FROM_ZERO = 2'd2;
+  localparam logic [1:0] FROM_TAIL = 2'd3;
 
   // hand the writer's tile to the reader once the reader has read all of its own
   always_comb begin
@@ -142,6 +169,34 @@ module lane_f_dense (
     exhausted = reader_end && (reader_index == reader_count) && !issue_valid;
     inject_low = exhausted && need_low && !low_valid && !read_valid;
     inject_high = exhausted && need_high && low_valid && !spare_valid && !read_valid;
+  end
+
+  // A vector may settle once a later LEVELS beat or END waits in the full level
+  // queue, because under the producer rules every value that its leaves can take
+  // has then reached the lane. With staging and the value queue empty, the words it
+  // still lacks are the repacker's carried values and then zeros. Such words are
+  // shown for one vector only, since later values may still complete them, and a
+  // word that the vector passes is owed, so that staging skips it when it comes.
+  always_comb begin
+    drained = !current_end && !fill_end && (current_index == current_count) && (fill_count == 7'd0)
+              && !issue_valid && !read_valid && values_idle;
+    settle_ready = settle_allowed && drained && !end_wait && !retire;
+    owed = words_owed != 29'd0;
+    fresh_word = owed ? 256'd0 : {32'd0, tail_word};
+    fresh_count = owed ? 4'd0 : {1'b0, tail_count};
+    settle_low = settle_ready && need_low && !low_valid;
+    settle_high = settle_ready && need_high && low_valid && !spare_valid;
+    spare_tail = !low_provisional && !owed;
+    provisional = low_provisional || spare_provisional;
+    discard_word = owed && (current_index != current_count) && !end_wait && !retire;
+  end
+
+  // flag leaves that take a zero from a settled word
+  always_comb begin
+    low_reach = (reach > 4'd8) ? 4'd8 : reach;
+    high_reach = reach - 4'd8;
+    settled_short = (low_provisional && (low_reach > low_avail))
+                    || (spare_provisional && need_high && (high_reach > spare_avail));
   end
 
   // Work out the window after this cycle. The first two words not popped go to
@@ -192,6 +247,25 @@ module lane_f_dense (
       next_spare_valid = 1'b0;
       next_read_valid = issue_valid;
     end
+    if (settle_low) begin
+      low_load = 1'b1;
+      low_source = FROM_TAIL;
+      next_low_valid = 1'b1;
+    end
+    if (settle_high) begin
+      spare_load = 1'b1;
+      spare_zero = !spare_tail;
+      next_spare_valid = 1'b1;
+    end
+    if (consume && advance_pop && spare_provisional) begin
+      next_low_valid = 1'b0;
+    end
+    if (consume && !advance_pop && low_provisional) begin
+      next_low_valid = 1'b0;
+    end
+    if (consume && !advance_pop && spare_provisional) begin
+      next_spare_valid = 1'b0;
+    end
     if (retire) begin
       low_load = 1'b0;
       spare_load = 1'b0;
@@ -206,7 +280,8 @@ module lane_f_dense (
   always_comb begin
     stored = 2'(next_low_valid) + 2'(next_spare_valid) + 2'(next_read_valid);
     skip = end_wait && !current_end;
-    issue = (current_index != current_count) && (stored <= 2'd2) && !end_wait && !retire;
+    issue = (current_index != current_count) && (stored <= 2'd2) && !end_wait && !retire
+            && !discard_word && !provisional;
   end
 
   // step the tiles
@@ -240,7 +315,7 @@ module lane_f_dense (
       if (skip || retire) begin
         reader_index <= current_count;
       end else begin
-        reader_index <= current_index + 7'(issue);
+        reader_index <= current_index + 7'(issue) + 7'(discard_word);
       end
       reader_end <= current_end && !retire;
     end
@@ -295,6 +370,40 @@ module lane_f_dense (
     end
   end
 
+  // track the settled words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_provisional <= 1'b0;
+      spare_provisional <= 1'b0;
+      words_owed <= 29'd0;
+    end else begin
+      if (settle_low) begin
+        low_provisional <= 1'b1;
+      end else if (consume || retire) begin
+        low_provisional <= 1'b0;
+      end
+      if (settle_high) begin
+        spare_provisional <= 1'b1;
+      end else if (consume || retire) begin
+        spare_provisional <= 1'b0;
+      end
+      if (retire) begin
+        words_owed <= 29'd0;
+      end else begin
+        words_owed <= words_owed + 29'(consume && advance_pop && low_provisional) - 29'(discard_word);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle_low) begin
+      low_avail <= fresh_count;
+    end
+    if (settle_high) begin
+      spare_avail <= spare_tail ? fresh_count : 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
       issue_bank <= !fill_bank;
@@ -314,6 +423,8 @@ module lane_f_dense (
   always_ff @(posedge low_clk) begin
     if (low_source == FROM_ZERO) begin
       low_word <= '0;
+    end else if (low_source == FROM_TAIL) begin
+      low_word <= fresh_word;
     end else if (low_source == FROM_READ) begin
       low_word <= read_word;
     end else begin
@@ -331,6 +442,8 @@ module lane_f_dense (
   always_ff @(posedge spare_clk) begin
     if (spare_zero) begin
       spare_word <= '0;
+    end else if (settle_high) begin
+      spare_word <= fresh_word;
     end else begin
       spare_word <= read_word;
     end

@@ -18,6 +18,7 @@ module lane_f_queue #(
   input  logic pop,
   output logic head,
   output logic head_valid,
+  output logic full,
   output logic [SIDE_BITS-1:0] next_head_side,
   output logic [1:0][DATA_BITS-1:0] entry_data
 );
@@ -86,6 +87,7 @@ module lane_f_queue #(
   end
 
   assign head_valid = entry_valid[head];
+  assign full = &entry_valid;
 
   // give the side fields of the next cycle's head, for copies kept in flops
   assign next_head = head ^ pop;

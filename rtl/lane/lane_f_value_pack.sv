@@ -17,7 +17,11 @@ module lane_f_value_pack (
   output logic write_valid,
   output logic [255:0] write_word,
   output logic write_end,
-  output logic [31:0] write_received
+  output logic [31:0] write_received,
+
+  // carried values for a settling crossbar stage
+  output logic [223:0] tail_word,
+  output logic [2:0] tail_count
 );
 
   logic head_end;
@@ -132,6 +136,14 @@ module lane_f_value_pack (
     write_end = is_end && word_ok;
     write_received = received;
     held_load = step && is_values;
+  end
+
+  // show the carried values, zero above the carry
+  always_comb begin
+    for (int m = 0; m < 7; m++) begin
+      tail_word[32*m +: 32] = (3'(m) < carry) ? held[32*m +: 32] : 32'd0;
+    end
+    tail_count = carry;
   end
 
   // track the carry, the group and the column's value count

@@ -29,9 +29,11 @@ module lane_f_vector (
   input  logic column_end,
   input  logic [31:0] received,
   input  logic dropped,
+  input  logic settled_short,
   input  logic [255:0] window_low,
   input  logic [255:0] window_high,
   output logic advance_pop,
+  output logic consume,
   output logic end_wait,
   output logic retire,
 
@@ -66,6 +68,7 @@ module lane_f_vector (
   logic skipped_seen;
   logic [31:0] received_total;
   logic values_missing;
+  logic values_settled;
   logic values_left;
   logic values_dropped;
 
@@ -108,7 +111,8 @@ module lane_f_vector (
     is_end = in_kind == ITEM_END;
     blocked = (is_vector && !values_ready) || (is_end && !column_end);
     in_take = in_valid && (!vec_valid || vec_ready) && !blocked;
-    advance_pop = in_take && is_vector && in_pop;
+    consume = in_take && is_vector;
+    advance_pop = consume && in_pop;
     end_wait = in_valid && is_end;
     retire = in_take && is_end;
     start_sent = vec_valid && vec_ready && (vec_kind == ITEM_START);
@@ -159,6 +163,7 @@ module lane_f_vector (
       skipped_seen <= 1'b0;
       received_total <= 32'd0;
       values_missing <= 1'b0;
+      values_settled <= 1'b0;
       values_left <= 1'b0;
       values_dropped <= 1'b0;
     end else if (in_take) begin
@@ -169,6 +174,7 @@ module lane_f_vector (
         slot_total <= 32'd0;
         above_seen <= 1'b0;
         skipped_seen <= 1'b0;
+        values_settled <= 1'b0;
       end else if (is_vector) begin
         for (int k = 0; k < 4; k++) begin
           elem_total[k] <= add_count(elem_total[k], in_elem_count[k]);
@@ -178,6 +184,7 @@ module lane_f_vector (
         slot_total <= add_count(slot_total, in_slot_count);
         above_seen <= above_seen || in_above;
         skipped_seen <= skipped_seen || in_skipped;
+        values_settled <= values_settled || settled_short;
       end else begin
         received_total <= received;
         values_missing <= leaf_total > received;
@@ -222,7 +229,7 @@ module lane_f_vector (
   // waits, because the next START cannot clear them before the END is accepted.
   always_comb begin
     vec_final = elem_total;
-    vec_summary = {124'd0, values_left || values_dropped, values_missing, skipped_seen, above_seen, received_total, leaf_total, slot_total, pair_total};
+    vec_summary = {124'd0, values_left || values_dropped, values_missing || values_settled, skipped_seen, above_seen, received_total, leaf_total, slot_total, pair_total};
   end
 
 endmodule

@@ -55,6 +55,7 @@ module lane_front
   // level queue and repacker
   logic level_head;
   logic level_head_valid;
+  logic level_full;
   logic [9:0] level_next_side;
   logic [1:0][1023:0] level_entry;
   logic level_pop;
@@ -80,6 +81,8 @@ module lane_front
   logic value_write_end;
   logic [31:0] value_write_received;
   logic value_word_ok;
+  logic [223:0] value_tail_word;
+  logic [2:0] value_tail_count;
 
   // contexts
   logic start_sent;
@@ -110,6 +113,9 @@ module lane_front
   logic [255:0] window_low;
   logic [255:0] window_high;
   logic advance_pop;
+  logic consume;
+  logic settled_short;
+  logic [3:0] placed_reach;
   logic end_wait;
   logic retire;
 
@@ -214,6 +220,7 @@ module lane_front
     .pop(level_pop),
     .head(level_head),
     .head_valid(level_head_valid),
+    .full(level_full),
     .next_head_side(level_next_side),
     .entry_data(level_entry)
   );
@@ -333,6 +340,7 @@ module lane_front
     .pop(value_pop),
     .head(value_head),
     .head_valid(value_head_valid),
+    .full(),
     .next_head_side(value_next_side),
     .entry_data(value_entry)
   );
@@ -350,7 +358,9 @@ module lane_front
     .write_valid(value_write_valid),
     .write_word(value_write_word),
     .write_end(value_write_end),
-    .write_received(value_write_received)
+    .write_received(value_write_received),
+    .tail_word(value_tail_word),
+    .tail_count(value_tail_count)
   );
 
   assign value_credit = value_pop;
@@ -366,6 +376,11 @@ module lane_front
     end
   end
 
+  // count the window values that the placed vector reaches
+  always_comb begin
+    placed_reach = {1'b0, placed_position[2:0]} + placed_leaf_count;
+  end
+
   // dense staging
   lane_f_dense u_dense (
     .clk(clk),
@@ -377,6 +392,9 @@ module lane_front
     .write_received(value_write_received),
     .word_ok(value_word_ok),
     .levels_drained(levels_drained),
+    .values_idle(!value_head_valid),
+    .tail_word(value_tail_word),
+    .tail_count(value_tail_count),
     .mem_ce(dense_ce),
     .mem_we(dense_we),
     .mem_addr(dense_addr),
@@ -387,6 +405,10 @@ module lane_front
     .advance_pop(advance_pop),
     .end_wait(end_wait),
     .retire(retire),
+    .consume(consume),
+    .settle_allowed(level_full),
+    .reach(placed_reach),
+    .settled_short(settled_short),
     .values_ready(values_ready),
     .column_end(column_end),
     .received(received),
@@ -553,9 +575,11 @@ module lane_front
     .column_end(column_end),
     .received(received),
     .dropped(values_dropped),
+    .settled_short(settled_short),
     .window_low(window_low),
     .window_high(window_high),
     .advance_pop(advance_pop),
+    .consume(consume),
     .end_wait(end_wait),
     .retire(retire),
     .start_sent(start_sent),
