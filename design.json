@@ -87,7 +87,7 @@
       "+test=short_lists",
       "+test=odd_pages",
       "+test=column_change+stall_queue",
-      "+test=errors+surplus",
+      "+test=errors+surplus+missing_values",
       "+test=core_reset",
       "+test=bist",
       "+test=bist_fault+status_reset",

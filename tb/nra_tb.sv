@@ -255,6 +255,10 @@ module nra_tb;
         if (in_flight.exists(tag)) miss($sformatf("bench: tag %0d reused while in flight", tag));
         if (descriptor_lost[index]) miss($sformatf("bench: descriptor %0d used after BIST without a CONFIG", index));
         record = new(tag, lane, index, shadow[index]);
+        if (stimulus.late_tags.exists(tag)) begin
+          record.late_values = 1;
+          stimulus.late_tags.delete(tag);
+        end
         record.two_before = before_last[lane];
         before_last[lane] = last_started[lane];
         last_started[lane] = record;
@@ -344,6 +348,10 @@ module nra_tb;
     end else begin
       checks += record.compare(found);
       foreach (found[i]) miss(found[i]);
+      if (record.late_values) begin
+        $display("tag %0d: values sent late, %0d value entries read 0 in place of their values", record.tag,
+                 record.zeroed);
+      end
     end
     record.closed = 1;
     in_flight.delete(record.tag);
@@ -787,6 +795,7 @@ module nra_tb;
     reset_grace_until = cycle + 4;
     foreach (in_flight[tag]) dead[tag] = 1;
     in_flight.delete();
+    stimulus.late_tags.delete();
     for (int l = 0; l < 4; l++) begin
       open_column[l] = null;
       last_started[l] = null;
@@ -1420,6 +1429,168 @@ module nra_tb;
     end
   endtask
 
+  // Check the comparison for late values on lines made from the model: a 0 in place of a value passes,
+  // while a wrong nonzero value, a changed validity bit, the model's summary errors and a 0 in a column
+  // without late values each fail
+  function automatic void check_late_compare();
+    column_record record;
+    column_record plain;
+    descriptor_t descriptor;
+    line_t line;
+    longint values_key;
+    longint validity_key;
+    longint summary_key;
+    string found[$];
+    descriptor = stimulus.flat(1, 2, 32'h0E00_0000);
+    record = new(0, 0, 0, descriptor);
+    record.late_values = 1;
+    plain = new(0, 0, 0, descriptor);
+    for (int i = 0; i < 64; i++) begin
+      record.pairs.push_back(8'h01);
+      record.values.push_back(32'h1000_0001 + 32'(i));
+    end
+    plain.pairs = record.pairs;
+    plain.values = record.values;
+    record.finish();
+    plain.finish();
+    values_key = line_key(4'd0, 32'h0E00_0000);
+    validity_key = line_key(4'd1, 32'h0E00_0000 + 32'd4096);
+    summary_key = line_key(4'(SUMMARY_STREAM), 32'h0E00_0000 + 32'd40960);
+    check(record.expected.exists(values_key) && record.expected.exists(validity_key) &&
+          record.expected.exists(summary_key), "bench: lines of the made-up column with late values");
+
+    // two values read 0
+    record.received = record.expected;
+    line = record.received[values_key];
+    line.data[32 * 3 +: 32] = 32'h0;
+    line.data[32 * 17 +: 32] = 32'h0;
+    record.received[values_key] = line;
+    void'(record.compare(found));
+    check(found.size() == 0 && record.zeroed == 2,
+          $sformatf("bench: late values with two entries at 0 give %0d misses and %0d zeroed entries, not 0 and 2",
+                    found.size(), record.zeroed));
+
+    // a wrong nonzero value
+    found.delete();
+    line.data[32 * 5 +: 32] = 32'hDEAD_BEEF;
+    record.received[values_key] = line;
+    void'(record.compare(found));
+    check(found.size() == 1, $sformatf("bench: late values with a wrong nonzero entry give %0d misses, not 1",
+                                       found.size()));
+
+    // a leaf validity bit at 0
+    found.delete();
+    record.received = record.expected;
+    line = record.received[validity_key];
+    line.data[7] = 1'b0;
+    record.received[validity_key] = line;
+    void'(record.compare(found));
+    check(found.size() == 1, $sformatf("bench: late values with a validity bit at 0 give %0d misses, not 1",
+                                       found.size()));
+
+    // the model's own summary, without error bit 2
+    found.delete();
+    record.received = record.expected;
+    line = record.received[summary_key];
+    check(line.data[131:128] == 4'b0100, $sformatf("bench: late values expect errors %04b, not 0100",
+                                                   line.data[131:128]));
+    line.data[131:128] = 4'b0000;
+    record.received[summary_key] = line;
+    void'(record.compare(found));
+    check(found.size() == 1, $sformatf("bench: late values with summary errors 0000 give %0d misses, not 1",
+                                       found.size()));
+
+    // a value at 0 in a column without late values
+    found.delete();
+    plain.received = plain.expected;
+    line = plain.received[values_key];
+    line.data[32 * 3 +: 32] = 32'h0;
+    plain.received[values_key] = line;
+    void'(plain.compare(found));
+    check(found.size() == 1, $sformatf("bench: a value at 0 in a column without late values gives %0d misses, not 1",
+                                       found.size()));
+  endfunction
+
+  // Columns whose valid leaves wait for values: values missing, values late, and few values spread
+  // over many LEVELS beats. Each is followed by a column on another lane. A case that does not finish is
+  // reported and the block is freed by a core reset, so that every case is tried.
+  task automatic test_missing_values();
+    byte unsigned all_valid[$];
+    byte unsigned late_leaves[$];
+    byte unsigned sparse[$];
+    int sparse_first[3] = '{0, 50, 100};
+    int sparse_last[5] = '{3, 31, 64, 90, 127};
+    beat_t nothing;
+    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    check_late_compare();
+
+    // 40 LEVELS beats of 128 valid leaves, and 21 of them for the late values
+    repeat (40 * 128) all_valid.push_back(8'h01);
+    repeat (21 * 128) late_leaves.push_back(8'h01);
+
+    // one LEVELS beat with 3 valid leaves, 39 of null leaves, then one with 5 valid leaves
+    repeat (41 * 128) sparse.push_back(8'h00);
+    foreach (sparse_first[i]) sparse[sparse_first[i]] = 8'h01;
+    foreach (sparse_last[i]) sparse[40 * 128 + sparse_last[i]] = 8'h01;
+
+    for (int step = 0; step < 7; step++) begin
+      column_job job;
+      string label;
+      string sent;
+      bit settled;
+      int width_code;
+      int lane;
+      int clean_lane;
+      logic [31:0] region;
+      lane = step % 4;
+      clean_lane = (step + 2) % 4;
+      region = 32'h0D00_0000 + 32'h0010_0000 * step;
+      if (step < 3) begin
+        // no VALUES beat at all: every leaf takes 0 and the summary flags values missing
+        width_code = step;
+        label = $sformatf("missing values at %0d bits", 8 << width_code);
+        stimulus.push_config(4, stimulus.flat(1, width_code, region), 0);
+        job = stimulus.custom_job(lane, 4, all_valid, 0, 4'b0100);
+        job.drop_values = all_valid.size();
+        sent = "40 LEVELS beats of 128 valid leaves and no VALUES";
+      end else if (step == 3) begin
+        // every value after the last LEVELS beat, against the producer rules
+        width_code = 2;
+        label = "late values at 32 bits";
+        stimulus.push_config(4, stimulus.flat(1, width_code, region), 0);
+        job = stimulus.custom_job(lane, 4, late_leaves, 0, 4'b0000);
+        job.late_values = 1;
+        sent = "21 LEVELS beats of 128 valid leaves, then their 2688 values in 84 VALUES beats";
+      end else begin
+        // within the producer rules: each LEVELS beat followed by its few values
+        width_code = step - 4;
+        label = $sformatf("sparse values at %0d bits", 8 << width_code);
+        stimulus.push_config(4, stimulus.flat(1, width_code, region), 0);
+        job = stimulus.custom_job(lane, 4, sparse, 0, 4'b0000);
+        sent = "a LEVELS beat with 3 valid leaves and their values, 39 of null leaves, one with 5 and their values";
+      end
+      stimulus.lanes[lane].jobs.push_back(job);
+      begin_phase();
+      stimulus.schedule_jobs(0, 0);
+
+      // queue a clean column on another lane behind the END
+      stimulus.push_config(5, stimulus.nested(2, width_code, region + 32'h0008_0000), 0);
+      stimulus.add_job(clean_lane, 5, 100, stimulus.random_source(), stimulus.full_pages());
+      stimulus.schedule_jobs(0, 0);
+      $display("%s: lane %0d, %s, then a column on lane %0d", label, lane, sent, clean_lane);
+
+      // report a hang and clear it with a core reset, so that every case is tried
+      wait_settled(3000, label, settled);
+      if (!settled) begin
+        $display("%s: core reset to free the block at cycle %0d", label, cycle);
+        core_reset(20, 0, nothing);
+        continue;
+      end
+      report_rate(label);
+      check(phase_columns == 2, $sformatf("%s: %0d columns completed, not 2", label, phase_columns));
+    end
+  endtask
+
   task automatic test_tap_update();
     longint edge_cycle;
     longint fell;
@@ -1733,6 +1904,10 @@ module nra_tb;
       "surplus": begin
         watchdog_cycles = cycle + 15000;
         test_surplus();
+      end
+      "missing_values": begin
+        watchdog_cycles = cycle + 24000;
+        test_missing_values();
       end
       "tap_update": begin
         watchdog_cycles = cycle + 40000;

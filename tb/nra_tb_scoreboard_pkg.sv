@@ -12,8 +12,14 @@ package nra_tb_scoreboard_pkg;
     return $sformatf("stream %0d address 0x%08h", stream, address);
   endfunction
 
-  // Name the first 32-bit word where two lines differ
-  function automatic string line_difference(input line_t expected, input line_t got);
+  // Mask of an entry of width bits
+  function automatic logic [31:0] entry_mask(input int width);
+    return (width >= 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 1);
+  endfunction
+
+  // Name the first 32-bit word where two lines differ. With zero_width above 0, an entry of that many
+  // bits may also read 0 where the model has a value, and only a wrong nonzero entry differs.
+  function automatic string line_difference(input line_t expected, input line_t got, input int zero_width = 0);
     if (expected.keep !== got.keep) begin
       return $sformatf("keep expected 0x%032h got 0x%032h", expected.keep, got.keep);
     end
@@ -22,14 +28,44 @@ package nra_tb_scoreboard_pkg;
     end
     for (int w = 0; w < LINE_BITS / 32; w++) begin
       if (expected.data[32 * w +: 32] !== got.data[32 * w +: 32]) begin
-        return $sformatf("data word %0d (bits %0d:%0d) expected 0x%08h got 0x%08h", w, 32 * w + 31, 32 * w,
-                         expected.data[32 * w +: 32], got.data[32 * w +: 32]);
+        if (zero_width > 0) begin
+          for (int e = 0; e < 32 / zero_width; e++) begin
+            logic [31:0] want;
+            logic [31:0] seen;
+            want = (expected.data[32 * w +: 32] >> (zero_width * e)) & entry_mask(zero_width);
+            seen = (got.data[32 * w +: 32] >> (zero_width * e)) & entry_mask(zero_width);
+            if (seen !== want && seen !== 32'h0) begin
+              return $sformatf("entry %0d (bits %0d:%0d) expected 0x%0h or 0, got 0x%0h", w * 32 / zero_width + e,
+                               32 * w + zero_width * (e + 1) - 1, 32 * w + zero_width * e, want, seen);
+            end
+          end
+        end else begin
+          return $sformatf("data word %0d (bits %0d:%0d) expected 0x%08h got 0x%08h", w, 32 * w + 31, 32 * w,
+                           expected.data[32 * w +: 32], got.data[32 * w +: 32]);
+        end
       end
     end
     return "";
   endfunction
 
-  // A column as the ingress accepted it, and the lines that came back for it
+  // Count the entries of a values line that read 0 where the model has a nonzero value
+  function automatic int zeroed_entries(input line_t expected, input line_t got, input int width);
+    int count;
+    count = 0;
+    for (int e = 0; e < LINE_BITS / width; e++) begin
+      logic [31:0] want;
+      logic [31:0] seen;
+      want = 32'(expected.data >> (width * e)) & entry_mask(width);
+      seen = 32'(got.data >> (width * e)) & entry_mask(width);
+      if (want != 32'h0 && seen === 32'h0) count++;
+    end
+    return count;
+  endfunction
+
+  // A column as the ingress accepted it, and the lines that came back for it. A column with
+  // late_values set had its values sent after its last LEVELS beat, against the producer rules. Its
+  // value entries may then read 0 where the model has a value, and its summary must show the
+  // model's counts with error bit 2 alone.
   class column_record;
     int tag;
     int lane;
@@ -40,6 +76,8 @@ package nra_tb_scoreboard_pkg;
     int unsigned values[$];
     bit ended;
     bit closed;
+    bit late_values;
+    int zeroed;
     column_record two_before;
     line_t expected[longint];
     line_t received[longint];
@@ -52,6 +90,8 @@ package nra_tb_scoreboard_pkg;
       this.shape = decode(descriptor);
       ended = 0;
       closed = 0;
+      late_values = 0;
+      zeroed = 0;
       two_before = null;
     endfunction
 
@@ -76,6 +116,9 @@ package nra_tb_scoreboard_pkg;
       line_t lines[$];
       summary_t summary;
       build_column(descriptor, pairs, values, lines, summary);
+
+      // with late values the summary, the last line, flags values missing alone
+      if (late_values) lines[lines.size() - 1].data[131:128] = 4'b0100;
       foreach (lines[i]) expected[line_key(lines[i].stream, lines[i].address)] = lines[i];
       ended = 1;
     endfunction
@@ -90,7 +133,10 @@ package nra_tb_scoreboard_pkg;
                                      line_text(expected[key].stream, expected[key].address)));
         end else begin
           string difference;
-          difference = line_difference(expected[key], received[key]);
+          int zero_width;
+          zero_width = (late_values && expected[key].stream == 4'd0) ? shape.width : 0;
+          difference = line_difference(expected[key], received[key], zero_width);
+          if (zero_width > 0) zeroed += zeroed_entries(expected[key], received[key], zero_width);
           if (difference != "") begin
             misses.push_back($sformatf("tag %0d: %s: %s", tag,
                                        line_text(expected[key].stream, expected[key].address), difference));

@@ -220,6 +220,7 @@ package nra_tb_stimulus_pkg;
     int zero_percent;
     int trailing_percent;
     bit garbage;
+    bit values_last;
     int level_next;
     int value_next;
 
@@ -229,6 +230,7 @@ package nra_tb_stimulus_pkg;
       zero_percent = 0;
       trailing_percent = 0;
       garbage = 0;
+      values_last = 0;
       level_next = 0;
       value_next = 0;
     endfunction
@@ -334,7 +336,8 @@ package nra_tb_stimulus_pkg;
       return beat;
     endfunction
 
-    // Cut a column into beats: each LEVELS page is followed by the values its leaves take
+    // Cut a column into beats: each LEVELS page is followed by the values its leaves take, or, with
+    // values_last set, every value follows the last LEVELS beat, against the producer rules
     static function void column_beats(input prng rng, input page_policy pages, input int lane,
                                       input int index, input int tag, input shape_t shape,
                                       ref byte unsigned pairs[$], ref int unsigned values[$],
@@ -368,6 +371,7 @@ package nra_tb_stimulus_pkg;
         next_pair += count;
 
         // send the values of that page
+        if (pages.values_last) needed = 0;
         if (needed > values.size() - next_value) needed = values.size() - next_value;
         while (needed > 0 || (pages.zero_percent > 0 && rng.chance(pages.zero_percent / 2 + 1))) begin
           int trailing;
@@ -479,6 +483,7 @@ package nra_tb_stimulus_pkg;
     int extra_values;
     int reserved_beats;
     int expect_errors;
+    bit late_values;
     bit custom;
     byte unsigned custom_pairs[$];
     int unsigned custom_values[$];
@@ -494,6 +499,7 @@ package nra_tb_stimulus_pkg;
       extra_values = 0;
       reserved_beats = 0;
       expect_errors = -1;
+      late_values = 0;
       custom = 0;
     endfunction
   endclass
@@ -512,6 +518,9 @@ package nra_tb_stimulus_pkg;
     int next_tag;
     beat_t queue[$];
     string problems[$];
+
+    // tags of columns sent with late values, until the ingress monitor takes their START
+    bit late_tags[int];
 
     function new(input int seed);
       rng = new(longint'(seed));
@@ -560,6 +569,13 @@ package nra_tb_stimulus_pkg;
         end
       end
       tag = allocate_tag();
+
+      // send the values after the last LEVELS beat, and let the scoreboard judge the column by the
+      // rule for late values
+      if (job.late_values) begin
+        job.pages.values_last = 1;
+        late_tags[tag] = 1;
+      end
       beats.delete();
       beat_maker::column_beats(rng, job.pages, job.lane, job.index, tag, shape, pairs, values, beats);
 
