@@ -294,7 +294,9 @@ producer rules of Interface make this safe. A LEVELS beat is followed by all the
 values that its valid leaves take before the next LEVELS beat of that lane. Once
 a lane's next level beat has been accepted, every value of the beat it is
 decoding has therefore been accepted too, and the value queue stays ahead of the
-leaf slots. A lane always holds the data to finish the beat in hand. A beat that
+leaf slots. A lane always holds the data to finish the beat in hand, settling
+its last values from the value repacker when no later value follows them
+("Ping-pong handover"). A beat that
 waits for a lane's full queue waits only until that lane drains a beat, and no
 lane waits for data that stands behind data it can't take.
 
@@ -348,6 +350,22 @@ reader waits for leaves that never come. The writer then drops each further
 word once every pair received has left the tile buffer and the scans, since
 under the producer rules such a value follows every leaf that could take it.
 The dropped values still count as received, so END reports them as left over.
+
+The opposite case, valid leaves whose values never come, would stop the block
+the same way. The vector at the crossbar waits, the level path fills behind it,
+and the END that settles the column waits at the ingress behind the lane's next
+LEVELS beat. A vector therefore settles once the lane's level queue is full.
+A later LEVELS beat or END has then reached the lane, so under the producer
+rules every value that the vector can take has arrived too. When staging and the
+value queue are empty, the values that it still lacks are the ones carried in
+the value repacker (at most seven, short of a staging word), and after them
+none. Dense staging shows the carried values, padded with zeros, to that one
+vector as its window word, and drops the word once the vector is taken, because
+later values may still complete it. This is what lets a sparse column pass a
+long run of null leaves when its last values fill only part of a word. A window
+word that a vector passes this way is counted as owed, and staging skips that
+many words when they arrive, so each later value still reaches its own leaf. A
+leaf that takes a zero this way sets error bit 2.
 
 Egress ordering
 ---------------
