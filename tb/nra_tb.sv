@@ -1427,6 +1427,51 @@ module nra_tb;
       report_rate(label);
       check(phase_columns == 2, $sformatf("%s: %0d columns completed, not 2", label, phase_columns));
     end
+
+    // Values sent ahead while the lane's last vector waits at the crossbar stage. With the link
+    // held, 267 vectors of this column pass the crossbar before the lane stops, so the 268th, the
+    // last of page 16, waits there with its values in the window. The 800 values sent ahead then
+    // fill dense staging, and the writer must hold its next word until that vector has gone, not
+    // drop it. Every leaf has its value, so the lines must match the model exactly. Cut the page
+    // of 96 anew if the lane's buffering changes, because with no vector left waiting the word is
+    // rightly dropped, and with two the case no longer tests the hold.
+    begin
+      column_job job;
+      string label;
+      bit settled;
+      label = "values ahead of a waiting vector";
+      leaves.delete();
+      repeat (2944) leaves.push_back(8'h01);
+      stimulus.push_config(2, stimulus.flat(1, 2, 32'h0A40_0000), 0);
+      wait_idle(1000, "configuration");
+
+      // hold the link, then send 16 pages of 128 leaves and one of 96, the last followed by 896 values
+      ready_hold = 1;
+      job = stimulus.custom_job(2, 2, leaves, 0, 4'b0000);
+      job.pages.level_sizes.delete();
+      repeat (16) job.pages.level_sizes.push_back(128);
+      job.pages.level_sizes.push_back(96);
+      repeat (7) job.pages.level_sizes.push_back(128);
+      job.pages.ahead_page = 16;
+      job.pages.ahead_values = 800;
+      stimulus.lanes[2].jobs.push_back(job);
+      begin_phase();
+      stimulus.schedule_jobs(0, 0);
+      $display("%s: lane 2, 2144 valid leaves and 2944 values with the link held, then 800 valid leaves", label);
+
+      // release the link well after staging has filled
+      while (phase_first < 0 || cycle < phase_first + 1500) @(posedge clk);
+      ready_hold = 0;
+      $display("%s: link released at cycle %0d", label, cycle);
+      wait_settled(5000, label, settled);
+      if (!settled) begin
+        $display("%s: core reset to free the block at cycle %0d", label, cycle);
+        core_reset(20, 0, nothing);
+      end else begin
+        report_rate(label);
+        check(phase_columns == 1, $sformatf("%s: %0d columns completed, not 1", label, phase_columns));
+      end
+    end
   endtask
 
   // Check the comparison for late values on lines made from the model: a 0 in place of a value passes,

@@ -221,6 +221,8 @@ package nra_tb_stimulus_pkg;
     int trailing_percent;
     bit garbage;
     bit values_last;
+    int ahead_page;
+    int ahead_values;
     int level_next;
     int value_next;
 
@@ -231,6 +233,8 @@ package nra_tb_stimulus_pkg;
       trailing_percent = 0;
       garbage = 0;
       values_last = 0;
+      ahead_page = 0;
+      ahead_values = 0;
       level_next = 0;
       value_next = 0;
     endfunction
@@ -337,7 +341,9 @@ package nra_tb_stimulus_pkg;
     endfunction
 
     // Cut a column into beats: each LEVELS page is followed by the values its leaves take, or, with
-    // values_last set, every value follows the last LEVELS beat, against the producer rules
+    // values_last set, every value follows the last LEVELS beat, against the producer rules. With
+    // ahead_values set, that many more values follow page ahead_page (counted from 0), also against
+    // the rules, and later pages send only what their leaves still lack.
     static function void column_beats(input prng rng, input page_policy pages, input int lane,
                                       input int index, input int tag, input shape_t shape,
                                       ref byte unsigned pairs[$], ref int unsigned values[$],
@@ -346,12 +352,16 @@ package nra_tb_stimulus_pkg;
       int next_value;
       int bytes;
       int most;
+      int page;
+      int leaves;
       bit garbage;
       garbage = pages.garbage;
       bytes = shape.width / 8;
       most = 128 / bytes;
       next_pair = 0;
       next_value = 0;
+      page = 0;
+      leaves = 0;
       beats.push_back(start_beat(rng, garbage, lane, index, tag));
 
       while (next_pair < pairs.size() ||
@@ -369,8 +379,15 @@ package nra_tb_stimulus_pkg;
           if (takes_value(shape, pairs[i])) needed++;
         end
         next_pair += count;
+        leaves += needed;
 
         // send the values of that page
+        if (pages.ahead_values > 0) begin
+          needed = leaves - next_value;
+          if (page == pages.ahead_page) needed += pages.ahead_values;
+          if (needed < 0) needed = 0;
+        end
+        page++;
         if (pages.values_last) needed = 0;
         if (needed > values.size() - next_value) needed = values.size() - next_value;
         while (needed > 0 || (pages.zero_percent > 0 && rng.chance(pages.zero_percent / 2 + 1))) begin
