@@ -347,8 +347,10 @@ behind it. Handing over a part-filled bank keeps both readers moving.
 
 Values beyond the column's valid leaves can fill both dense banks while the
 reader waits for leaves that never come. The writer then drops each further
-word once every pair received has left the tile buffer and the scans, since
-under the producer rules such a value follows every leaf that could take it.
+word once every pair received has passed the crossbar stage, since under the
+producer rules such a value follows every leaf that could take it. While a
+vector still waits at the crossbar, the writer holds the word, because that
+vector can free a bank.
 The dropped values still count as received, so END reports them as left over.
 
 The opposite case, valid leaves whose values never come, would stop the block
