@@ -1511,15 +1511,40 @@ module nra_tb;
                                        found.size()));
   endfunction
 
-  // Columns whose valid leaves wait for values: values missing, values late, and few values spread
-  // over many LEVELS beats. Each is followed by a column on another lane. A case that does not finish is
-  // reported and the block is freed by a core reset, so that every case is tried.
+  // Find a vector of 8 leaves whose valid leaves start in the window word of 8 values that holds
+  // the last of the sent values and end in the next word
+  function automatic bit few_values_straddle(ref byte unsigned leaves[$], input int sent_values);
+    int position;
+    int word;
+    word = sent_values / 8;
+    if (sent_values % 8 == 0) return 0;
+    position = 0;
+    for (int vector = 0; vector < leaves.size() / 8; vector++) begin
+      int count;
+      count = 0;
+      for (int leaf = 0; leaf < 8; leaf++) if (leaves[8 * vector + leaf] == 8'h01) count++;
+      if (count > 0 && position / 8 == word && (position + count - 1) / 8 == word + 1) return 1;
+      position += count;
+    end
+    return 0;
+  endfunction
+
+  // Columns whose valid leaves wait for values: values missing, values late, few values spread over many
+  // LEVELS beats, fewer values than valid leaves, and a vector whose second window word comes late. Each
+  // is followed by a column on another lane. A case that does not finish is reported and the block is
+  // freed by a core reset, so that every case is tried.
   task automatic test_missing_values();
     byte unsigned all_valid[$];
     byte unsigned late_leaves[$];
     byte unsigned sparse[$];
+    byte unsigned mixed[$];
     int sparse_first[3] = '{0, 50, 100};
     int sparse_last[5] = '{3, 31, 64, 90, 127};
+    int mixed_counts[8] = '{5, 8, 3, 6, 1, 7, 4, 2};
+    int mixed_sent[3] = '{19, 45, 55};
+    int mixed_total;
+    int mixed_first;
+    byte unsigned split[$];
     beat_t nothing;
     nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
     check_late_compare();
@@ -1533,7 +1558,22 @@ module nra_tb;
     foreach (sparse_first[i]) sparse[sparse_first[i]] = 8'h01;
     foreach (sparse_last[i]) sparse[40 * 128 + sparse_last[i]] = 8'h01;
 
-    for (int step = 0; step < 7; step++) begin
+    // 40 LEVELS beats whose vectors of 8 leaves hold 5, 8, 3, 6, 1, 7, 4 and 2 valid leaves in turn
+    mixed_total = 0;
+    mixed_first = 0;
+    for (int vector = 0; vector < 40 * 16; vector++) begin
+      for (int leaf = 0; leaf < 8; leaf++) mixed.push_back((leaf < mixed_counts[vector % 8]) ? 8'h01 : 8'h00);
+      mixed_total += mixed_counts[vector % 8];
+      if (vector < 16) mixed_first += mixed_counts[vector % 8];
+    end
+
+    // 5 valid leaves, 3 null and 6 valid, then null leaves up to 12 pairs and 20 beats of 128
+    repeat (5) split.push_back(8'h01);
+    repeat (3) split.push_back(8'h00);
+    repeat (6) split.push_back(8'h01);
+    repeat (12 + 20 * 128 - 14) split.push_back(8'h00);
+
+    for (int step = 0; step < 13; step++) begin
       column_job job;
       string label;
       string sent;
@@ -1561,6 +1601,41 @@ module nra_tb;
         job = stimulus.custom_job(lane, 4, late_leaves, 0, 4'b0000);
         job.late_values = 1;
         sent = "21 LEVELS beats of 128 valid leaves, then their 2688 values in 84 VALUES beats";
+      end else if (step >= 10) begin
+        // The second vector takes values 5 to 7 from its first window word and value 8 from the carried
+        // values of its second, while values 9 and 10 come after the last LEVELS beat. Its last two
+        // leaves take 0, and the summary must flag values missing although every value arrives.
+        width_code = step - 10;
+        label = $sformatf("late second word at %0d bits", 8 << width_code);
+        stimulus.push_config(4, stimulus.flat(1, width_code, region), 0);
+        job = stimulus.custom_job(lane, 4, split, 0, 4'b0000);
+        job.late_values = 1;
+        job.pages.late_from = 1;
+        job.pages.level_sizes.push_back(12);
+        repeat (20) job.pages.level_sizes.push_back(128);
+        sent = {"a LEVELS beat of 12 pairs with 9 valid leaves and their values, 20 of 128 pairs with 2 valid, ",
+                "then their 2 values"};
+      end else if (step >= 7) begin
+        int sent_values;
+        sent_values = mixed_sent[step - 7];
+        width_code = step - 7;
+        label = $sformatf("few values at %0d bits", 8 << width_code);
+        check(sent_values < mixed_first,
+              $sformatf("%s: %0d values, not fewer than the %0d valid leaves of the first beat",
+                        label, sent_values, mixed_first));
+        check(few_values_straddle(mixed, sent_values),
+              $sformatf("%s: no vector runs from the word of the last values into the next", label));
+
+        // fewer values than valid leaves, all after the first LEVELS beat: leaf n takes value n below
+        // the count sent and 0 from there on
+        stimulus.push_config(4, stimulus.flat(1, width_code, region), 0);
+        job = stimulus.custom_job(lane, 4, mixed, 0, 4'b0100);
+        job.drop_values = mixed_total - sent_values;
+
+        // keep every value nonzero, so that a leaf showing a value in place of 0 is seen at 8 bits too
+        foreach (job.custom_values[i]) job.custom_values[i] = job.custom_values[i] | 32'd1;
+        sent = $sformatf("40 LEVELS beats with %0d valid leaves, %0d in the first, then %0d values after it",
+                         mixed_total, mixed_first, sent_values);
       end else begin
         // within the producer rules: each LEVELS beat followed by its few values
         width_code = step - 4;

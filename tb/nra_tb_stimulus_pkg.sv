@@ -221,6 +221,7 @@ package nra_tb_stimulus_pkg;
     int trailing_percent;
     bit garbage;
     bit values_last;
+    int late_from;
     int level_next;
     int value_next;
 
@@ -231,6 +232,7 @@ package nra_tb_stimulus_pkg;
       trailing_percent = 0;
       garbage = 0;
       values_last = 0;
+      late_from = 0;
       level_next = 0;
       value_next = 0;
     endfunction
@@ -337,13 +339,15 @@ package nra_tb_stimulus_pkg;
     endfunction
 
     // Cut a column into beats: each LEVELS page is followed by the values its leaves take, or, with
-    // values_last set, every value follows the last LEVELS beat, against the producer rules
+    // values_last set, the values of page late_from (counted from 0) and after follow the last LEVELS
+    // beat, against the producer rules
     static function void column_beats(input prng rng, input page_policy pages, input int lane,
                                       input int index, input int tag, input shape_t shape,
                                       ref byte unsigned pairs[$], ref int unsigned values[$],
                                       ref beat_t beats[$]);
       int next_pair;
       int next_value;
+      int page;
       int bytes;
       int most;
       bit garbage;
@@ -352,6 +356,7 @@ package nra_tb_stimulus_pkg;
       most = 128 / bytes;
       next_pair = 0;
       next_value = 0;
+      page = 0;
       beats.push_back(start_beat(rng, garbage, lane, index, tag));
 
       while (next_pair < pairs.size() ||
@@ -371,7 +376,8 @@ package nra_tb_stimulus_pkg;
         next_pair += count;
 
         // send the values of that page
-        if (pages.values_last) needed = 0;
+        if (pages.values_last && page >= pages.late_from) needed = 0;
+        page++;
         if (needed > values.size() - next_value) needed = values.size() - next_value;
         while (needed > 0 || (pages.zero_percent > 0 && rng.chance(pages.zero_percent / 2 + 1))) begin
           int trailing;
