@@ -223,6 +223,7 @@ package nra_tb_stimulus_pkg;
     bit values_last;
     int ahead_page;
     int ahead_values;
+    int late_from;
     int level_next;
     int value_next;
 
@@ -235,6 +236,7 @@ package nra_tb_stimulus_pkg;
       values_last = 0;
       ahead_page = 0;
       ahead_values = 0;
+      late_from = 0;
       level_next = 0;
       value_next = 0;
     endfunction
@@ -341,18 +343,18 @@ package nra_tb_stimulus_pkg;
     endfunction
 
     // Cut a column into beats: each LEVELS page is followed by the values its leaves take, or, with
-    // values_last set, every value follows the last LEVELS beat, against the producer rules. With
-    // ahead_values set, that many more values follow page ahead_page (counted from 0), also against
-    // the rules, and later pages send only what their leaves still lack.
+    // values_last set, the values of page late_from (counted from 0) and after follow the last LEVELS
+    // beat, against the producer rules. With ahead_values set, that many more values follow page
+    // ahead_page, also against the rules, and later pages send only what their leaves still lack.
     static function void column_beats(input prng rng, input page_policy pages, input int lane,
                                       input int index, input int tag, input shape_t shape,
                                       ref byte unsigned pairs[$], ref int unsigned values[$],
                                       ref beat_t beats[$]);
       int next_pair;
       int next_value;
+      int page;
       int bytes;
       int most;
-      int page;
       int leaves;
       bit garbage;
       garbage = pages.garbage;
@@ -387,8 +389,8 @@ package nra_tb_stimulus_pkg;
           if (page == pages.ahead_page) needed += pages.ahead_values;
           if (needed < 0) needed = 0;
         end
+        if (pages.values_last && page >= pages.late_from) needed = 0;
         page++;
-        if (pages.values_last) needed = 0;
         if (needed > values.size() - next_value) needed = values.size() - next_value;
         while (needed > 0 || (pages.zero_percent > 0 && rng.chance(pages.zero_percent / 2 + 1))) begin
           int trailing;
