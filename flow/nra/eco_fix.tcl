@@ -333,6 +333,147 @@ foreach end $ends {
 }
 puts "eco: [llength $removed] hold buffers taken out: $removed"
 
+# Delay the clock of a gated branch whose stream port registers lie far
+# before the mean of all port registers. The tree builder balanced the
+# egress gate of tuser, tid and tdest coarsely: its registers came 58 ps
+# before the mean at SS, where sign-off allows 44 ps of port skew. Buffers go
+# in series between the gate and its branch, so the gate's enable timing is
+# unchanged.
+proc clocked {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+proc single_input {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      incr count
+    }
+  }
+  return [expr {$count == 1}]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Find the registers that take or drive a stream port through buffers alone
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match {[sm]_axis_*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set front [list $net]
+    while {[llength $front]} {
+      set next {}
+      foreach front_net $front {
+        foreach iterm [$front_net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[clocked $inst]} {
+            dict set port_registers [$inst getName] $inst
+          } elseif {[single_input $inst] && [output_net $inst] ne "NULL"} {
+            lappend next [output_net $inst]
+          }
+        }
+      }
+      set front $next
+    }
+  } else {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && ![clocked $driver] && [single_input $driver]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set driver [net_driver [$iterm getNet]]
+        }
+      }
+    }
+    if {$driver ne "NULL" && [clocked $driver]} {
+      dict set port_registers [$driver getName] $driver
+    }
+  }
+}
+set arrivals [dict create]
+set total 0.0
+dict for {name inst} $port_registers {
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  dict set arrivals $name $arrival
+  set total [expr {$total + $arrival}]
+}
+set mean [expr {$total / [dict size $arrivals]}]
+puts [format "eco: %d stream port registers, mean clock arrival %.4f ns" [dict size $arrivals] $mean]
+
+# Group the early ones by the clock gate above them
+set port_early $::env(FLOW_PORT_EARLY)
+set gates [dict create]
+dict for {name arrival} $arrivals {
+  if {$arrival > $mean - $port_early} continue
+  set net [[[dict get $port_registers $name] findITerm CLK] getNet]
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && ![string match ICG* [[$driver getMaster] getName]] && [single_input $driver]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+    puts [format "eco: %s at %.4f ns is early but behind no clock gate" $name $arrival]
+    continue
+  }
+  dict lappend gates [$driver getName] $arrival
+}
+
+# Put buffers in series behind each such gate, enough to reach the mean
+set step $::env(FLOW_CLOCK_DELAY_STEP)
+set master [[ord::get_db] findMaster $::env(FLOW_CLOCK_DELAY_BUFFER)]
+set delayed 0
+dict for {gate_name gate_arrivals} $gates {
+  set gate [$block findInst $gate_name]
+  set branch [output_net $gate]
+  set deficit [expr {$mean - [tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+  set count [expr {int(ceil($deficit / $step))}]
+  set loads {}
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set location [$gate getLocation]
+  set net $branch
+  for {set k 1} {$k <= $count} {incr k} {
+    incr delayed
+    set name clock_delay_$delayed
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    if {[$branch getNonDefaultRule] ne "NULL"} {
+      $out setNonDefaultRule [$branch getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    touch $net
+    touch $out
+    set net $out
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "eco: %d buffers behind %s, whose %d early port registers lie %.1f ps before the mean" \
+    $count $gate_name [llength $gate_arrivals] [expr {$deficit * 1000}]]
+}
+puts "eco: $delayed clock delay buffers"
+
 # Repair hold on the extracted wires. The base flow's margin left an SRAM
 # address pin 0.5 ps short at FF on sign-off's wires.
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
