@@ -338,7 +338,9 @@ puts "eco: [llength $removed] hold buffers taken out: $removed"
 # egress gate of tuser, tid and tdest coarsely: its registers came 58 ps
 # before the mean at SS, where sign-off allows 44 ps of port skew. Buffers go
 # in series between the gate and its branch, so the gate's enable timing is
-# unchanged.
+# unchanged. They bring the registers just inside FLOW_PORT_EARLY of the mean
+# and no further, because the flat timing counts the output budget from the
+# mean of every register, the lanes' included, which lies earlier.
 proc clocked {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
 }
@@ -431,7 +433,7 @@ dict for {name arrival} $arrivals {
   dict lappend gates [$driver getName] $arrival
 }
 
-# Put buffers in series behind each such gate, enough to reach the mean
+# Put buffers in series behind each such gate
 set step $::env(FLOW_CLOCK_DELAY_STEP)
 set master [[ord::get_db] findMaster $::env(FLOW_CLOCK_DELAY_BUFFER)]
 set delayed 0
@@ -439,7 +441,7 @@ dict for {gate_name gate_arrivals} $gates {
   set gate [$block findInst $gate_name]
   set branch [output_net $gate]
   set deficit [expr {$mean - [tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
-  set count [expr {int(ceil($deficit / $step))}]
+  set count [expr {max(1, int(ceil(($deficit - $port_early) / $step)))}]
   set loads {}
   foreach iterm [$branch getITerms] {
     if {[$iterm isInputSignal]} {
