@@ -401,3 +401,56 @@ Each run that decided something has a record beside this table.
      - 0 (router), 0 (deck)
      - 301,592 die, 40,242 cells after synthesis
      - ``signoff-mended.rst``
+   * - lane, settling RTL, whole run in ``make signoff`` (commit d372572),
+       again at 2d3befb
+     - nra_lane
+     - signed off
+     - +46.8 (SS, extracted)
+     - 0
+     - +7.7
+     -
+     - 0 (router), 0 (deck)
+     - 32,170 die, 56,243 cells after synthesis
+     - ``missing-values.rst``
+   * - top, settling RTL, base layout, slack and electrical
+     - nra
+     - GDS
+     - -44.7 (SS, extracted)
+     - -21.2
+     - +6.8
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``missing-values.rst``
+   * - top, settling RTL, after its timing ECO, whole run (commit 816bee9),
+       clocks failed on port skew
+     - nra
+     - GDS
+     - +3.4 (SS, extracted)
+     - 0
+     - +13.2
+     -
+     - 0 (router)
+     - 301,592 die, 39,274 cells after synthesis
+     - ``missing-values.rst``
+   * - top, ECO with three clock delay buffers, whole run (commit 2d3befb),
+       SIGNOFF PASS; flat timing at SS failed
+     - nra
+     - signed off
+     - +3.9 (SS, extracted)
+     - 0
+     - +13.2
+     -
+     - 0 (router), 0 (deck)
+     - 301,592 die, 39,274 cells after synthesis
+     - ``missing-values.rst``
+   * - top, ECO with one clock delay buffer, whole run (commit 0bed755)
+     - nra
+     - signed off
+     - +3.8 (SS, extracted)
+     - 0
+     - +13.3
+     -
+     - 0 (router), 0 (deck)
+     - 301,592 die, 39,274 cells after synthesis
+     - ``missing-values.rst``
