@@ -58,7 +58,7 @@ southwest corner, and the LEF gives each pin's exact shape.
        eight (bits 32 to 39) along the band
 
 The figures come from the final DEF of the delivered layout
-(``runs/signoff-mended.rst``).
+(``runs/missing-values.rst``).
 
 Clock
 -----
@@ -78,38 +78,38 @@ across the lanes and the top.
      - FF
      - Run
    * - insertion delay, every register
-     - 465.2 to 551.5 ps
+     - at most 563.6 ps
      -
      -
      - ``make checks`` (flat, both netlists)
    * - skew across partitions
-     - 17.7 ps
+     - 32.9 ps
      -
      -
      - ``make checks``
    * - mean arrival at the 2,424 ``clk`` port registers
-     - 507.0 ps
-     - 395.4 ps
-     - 335.9 ps
+     - 522.8 ps
+     - 408.6 ps
+     - 347.9 ps
      - top's whole run
    * - skew among those registers (limit 44.45 ps)
-     - 26.4 ps
-     - 25.3 ps
-     - 24.9 ps
+     - 43.4 ps
+     - 31.9 ps
+     - 25.8 ps
      - top's whole run
    * - mean arrival at the 9 ``tck`` port registers
-     - 248.6 ps
-     - 193.8 ps
-     - 166.3 ps
+     - 268.4 ps
+     - 207.7 ps
+     - 177.4 ps
      - top's whole run
 
-The figures come from the delivered layout (``runs/signoff-mended.rst``).
+The figures come from the delivered layout (``runs/missing-values.rst``).
 
 The port budgets below count from the mean clock arrival at the port
 registers, which lies one insertion delay after the pin. The block's Liberty
 times the ports from the ``clk`` pin, so that delay is included when you time
 the block by its views. When you plan the neighbours by the budgets instead,
-balance their clocks to the registers' arrival (507 ps at SS) and not to the
+balance their clocks to the registers' arrival (523 ps at SS) and not to the
 pin.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. With ``test_mode``
@@ -132,28 +132,28 @@ add a register slice outside if your wire is longer than planned.
      - Worst slack inside, top's final layout
    * - ``s_axis_*`` inputs, ``s_axis_tready``
      - 355 ps
-     - setup +3.1 ps at SS (``s_axis_tdata[685]``), hold +23.7 ps at FF
-       (``s_axis_tdata[366]``)
+     - setup +3.8 ps at SS (``s_axis_tdata[751]``), hold +33.2 ps at FF
+       (``s_axis_tdata[36]``)
    * - ``m_axis_*`` outputs, ``m_axis_tready``
      - 445 ps
-     - setup +107.8 ps at SS (``m_axis_tdata[320]``), hold +70.4 ps at FF
-       (``m_axis_tdata[35]``); ``m_axis_tready`` setup +16.2 ps at SS
+     - setup +87.3 ps at SS (``m_axis_tdata[896]``), hold +49.7 ps at FF
+       (``m_axis_tdata[388]``); ``m_axis_tready`` setup +14.2 ps at SS
    * - test ports, scan ports
      - 10 ns (half the ``tck`` period)
-     - ``tdo`` setup +8.41 ns at SS (func mode), hold +451 ps at FF (shift
+     - ``tdo`` setup +8.44 ns at SS (func mode), hold +456 ps at FF (shift
        and capture modes)
 
 The slack figures come from the top's whole sign-off run on the delivered
-layout (``runs/signoff-mended.rst``). Your neighbour on the west must deliver
+layout (``runs/missing-values.rst``). Your neighbour on the west must deliver
 ``s_axis_*`` within 355 ps of the registers' clock, and the bridge must
 capture ``m_axis_*`` with 445 ps left for its wire and setup.
 
 ``tdo`` changes on the falling edge of ``tck``, and its budget counts to the
 next falling edge, one period after the launch, which suits a tester that
-strobes there. ``tdo`` follows the falling edge at the ``tck`` pin by 1.84 ns
-at SS and 0.93 ns at FF. A receiver on an IEEE 1149.1 chain samples on the
+strobes there. ``tdo`` follows the falling edge at the ``tck`` pin by 1.83 ns
+at SS and 0.95 ns at FF. A receiver on an IEEE 1149.1 chain samples on the
 rising edge in between, so it has half the period less that delay for its
-wire and setup, 8.16 ns at SS with ``tck`` at 50 MHz.
+wire and setup, 8.17 ns at SS with ``tck`` at 50 MHz.
 
 Reset
 -----
@@ -208,22 +208,22 @@ its own rail under it.
      - Value
      - Run
    * - block power, as the top's IR analysis counts it
-     - 375.8 mW (each lane at 69.3 mW, from the lane's own whole run)
+     - 375.5 mW (each lane at 69.73 mW, from the lane's own whole run)
      - top's whole run
    * - each lane at the virus
-     - 69.3 mW (SRAMs 43.2 as sign-off counts them)
+     - 69.73 mW (SRAMs 43.2 as sign-off counts them)
      - lane's whole run
    * - current in each rail
-     - 537 mA (671 mA at 1.25 times virus power)
-     - from 375.8 mW at 0.70 V
+     - 536 mA (671 mA at 1.25 times virus power)
+     - from 375.5 mW at 0.70 V
    * - mean current a bump
      - 8.5 mA (63 bumps a rail)
-     - from 537 mA
+     - from 536 mA
    * - cell power, virus against the sustained workload
-     - 166.85 mW against 160.65 mW
+     - 166.30 mW against 160.59 mW
      - ``make checks`` on the final netlists
 
-The runs are those of the delivered layout (``runs/signoff-mended.rst``).
+The runs are those of the delivered layout (``runs/missing-values.rst``).
 
 The SRAM figures rest on typical-only macro models and on the specification's
 per-macro access power, so they are estimates. Leakage is under 1 mW at each
@@ -251,31 +251,31 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - Run
    * - top, worst node
      - 1.5%
-     - 1.30% (9.10 mV, descriptor SRAM)
-     - 1.32% (9.24 mV, lane 0)
+     - 1.32% (9.24 mV, x = 5.5 um, y = 113.1 um)
+     - 1.36% (9.52 mV, x = 237.9 um, y = 150.7 um)
      - top's whole run
    * - inside a lane
      - 0.9%
-     - 0.538% (3.77 mV)
-     - 0.489% (3.42 mV)
+     - 0.490% (3.43 mV)
+     - 0.473% (3.31 mV)
      - lane's whole run
    * - bump to lane cell, bound (worst of each level added)
      - 2.4%
-     - 1.84%
      - 1.81%
+     - 1.83%
      - sum of the rows above
    * - the same at 1.25 times virus power
      - 3%
-     - 2.30%
      - 2.26%
+     - 2.29%
      - scaled
 
-The runs are those of the delivered layout (``runs/signoff-mended.rst``).
+The runs are those of the delivered layout (``runs/missing-values.rst``).
 
 Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
 (package, bumps and the chip's own supply network) therefore belongs to the
 chip and is not part of the block's 3%. At 1.25 times virus power the block
-uses at most 2.30% of its 3% per rail, which leaves about 0.70% (4.9 mV) to
+uses at most 2.29% of its 3% per rail, which leaves about 0.71% (5.0 mV) to
 the chip on each rail. The static analysis at both levels is described in
 ``ir.rst``.
 

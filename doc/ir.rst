@@ -692,11 +692,11 @@ With the final virus and the final layouts, the two levels read as follows.
      - 1.5%
      - base layout of commit f2335e7, ``--only power,ir``
    * - top, delivered layout
-     - 375.8 mW (lanes at 69.3 mW each)
-     - 1.30% (9.10 mV, descriptor SRAM)
-     - 1.32% (9.24 mV, lane 0)
+     - 375.5 mW (lanes at 69.73 mW each)
+     - 1.32% (9.24 mV, west edge of the band)
+     - 1.36% (9.52 mV, below lane 1)
      - 1.5%
-     - top's whole run of ``runs/signoff-mended.rst``
+     - top's whole run of ``runs/missing-values.rst``
    * - lane
      - 68.9 mW
      - 0.483% (3.38 mV)
@@ -704,15 +704,15 @@ With the final virus and the final layouts, the two levels read as follows.
      - 0.9%
      - lane virus2
    * - lane, delivered layout
-     - 69.3 mW
-     - 0.538% (3.77 mV)
-     - 0.489% (3.42 mV)
+     - 69.73 mW
+     - 0.490% (3.43 mV)
+     - 0.473% (3.31 mV)
      - 0.9%
-     - lane's whole run of ``runs/signoff-mended.rst``
+     - lane's whole run of ``runs/missing-values.rst``
 
-Added worst to worst, the bound from a bump to a lane cell is 1.78% on VDD and
-1.77% on VSS at virus power, or 2.23% and 2.21% at 1.25 times virus power,
-against 3%.
+Added worst to worst, the bound from a bump to a lane cell on the delivered
+layouts is 1.81% on VDD and 1.83% on VSS at virus power, or 2.26% and 2.29% at
+1.25 times virus power, against 3%.
 
 Not yet checked
 ---------------
