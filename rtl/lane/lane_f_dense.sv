@@ -177,6 +177,9 @@ module lane_f_dense (
   // still lacks are the repacker's carried values and then zeros. Such words are
   // shown for one vector only, since later values may still complete them, and a
   // word that the vector passes is owed, so that staging skips it when it comes.
+  // Both words settle in the same cycle, because a value beat or a pop of the
+  // level queue can end the condition in the next, and reads from staging wait
+  // while a provisional word is held.
   always_comb begin
     drained = !current_end && !fill_end && (current_index == current_count) && (fill_count == 7'd0)
               && !issue_valid && !read_valid && values_idle;
@@ -185,8 +188,8 @@ module lane_f_dense (
     fresh_word = owed ? 256'd0 : {32'd0, tail_word};
     fresh_count = owed ? 4'd0 : {1'b0, tail_count};
     settle_low = settle_ready && need_low && !low_valid;
-    settle_high = settle_ready && need_high && low_valid && !spare_valid;
-    spare_tail = !low_provisional && !owed;
+    settle_high = settle_ready && need_high && (low_valid || settle_low) && !spare_valid;
+    spare_tail = !settle_low && !owed;
     provisional = low_provisional || spare_provisional;
     discard_word = owed && (current_index != current_count) && !end_wait && !retire;
   end
