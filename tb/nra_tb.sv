@@ -105,6 +105,12 @@ module nra_tb;
   bit ingress_flush = 0;
   bit ingress_holding = 0;
   int ingress_gap_percent = 0;
+  int ingress_pause = 0;
+  bit pause_taken = 0;
+  int asked_pause = -1;
+  longint offered_pause = -1;
+  longint levels_at[4] = '{default: -1};
+  int paced_beats = 0;
   longint beats_accepted = 0;
   descriptor_t shadow[16];
   bit [15:0] descriptor_lost = '0;
@@ -232,6 +238,19 @@ module nra_tb;
     end
   end
 
+  // Measure a paced VALUES beat at the port: the cycles with s_axis_tvalid low after the lane's last
+  // LEVELS beat was accepted, and the cycles until the beat itself was accepted
+  function automatic void check_pause(input int lane);
+    longint taken;
+    taken = cycle - levels_at[lane] - 1;
+    paced_beats++;
+    $display("lane %0d: VALUES beat offered %0d and accepted %0d idle cycles after the last LEVELS beat (%0d asked)",
+             lane, offered_pause, taken, asked_pause);
+    check(offered_pause == longint'(asked_pause),
+          $sformatf("lane %0d: VALUES beat offered %0d cycles after the last LEVELS beat, not %0d", lane,
+                    offered_pause, asked_pause));
+  endfunction
+
   // Record an accepted beat as the block sees it
   function automatic void accept_beat();
     int bytes;
@@ -273,11 +292,13 @@ module nra_tb;
         end
       end
       BEAT_LEVELS: begin
+        levels_at[lane] = cycle;
         if (count_levels) levels_counted += bytes;
         if (open_column[lane] != null) open_column[lane].add_levels(s_axis_tdata, bytes);
         else miss($sformatf("bench: LEVELS on lane %0d outside a column", lane));
       end
       BEAT_VALUES: begin
+        if (asked_pause >= 0) check_pause(lane);
         if (open_column[lane] != null) open_column[lane].add_values(s_axis_tdata, bytes);
         else miss($sformatf("bench: VALUES on lane %0d outside a column", lane));
       end
@@ -318,11 +339,21 @@ module nra_tb;
     if (ingress_flush) begin
       stimulus.queue.delete();
       ingress_holding = 0;
+      ingress_pause = 0;
+      pause_taken = 0;
       s_axis_tvalid <= 1'b0;
     end else begin
       if (accepted) ingress_holding = 0;
-      if (!ingress_holding && stimulus.queue.size() > 0 &&
-          !(ingress_gap_percent > 0 && drive_rng.chance(ingress_gap_percent))) begin
+      if (ingress_pause > 0) ingress_pause--;
+
+      // hold a paced beat back for its idle cycles, which start at the edge that took the beat before
+      if (!ingress_holding && ingress_pause == 0 && stimulus.queue.size() > 0 && stimulus.queue[0].pause > 0 &&
+          !pause_taken) begin
+        ingress_pause = stimulus.queue[0].pause;
+        pause_taken = 1;
+        s_axis_tvalid <= 1'b0;
+      end else if (!ingress_holding && ingress_pause == 0 && stimulus.queue.size() > 0 &&
+                   !(ingress_gap_percent > 0 && drive_rng.chance(ingress_gap_percent))) begin
         beat_t beat;
         beat = stimulus.queue.pop_front();
         s_axis_tdata <= beat.data;
@@ -330,8 +361,11 @@ module nra_tb;
         s_axis_tdest <= beat.dest;
         s_axis_tuser <= beat.kind;
         s_axis_tlast <= beat.last;
+        asked_pause <= beat.pause;
+        offered_pause <= (levels_at[beat.dest] >= 0) ? cycle - levels_at[beat.dest] : -1;
         s_axis_tvalid <= 1'b1;
         ingress_holding = 1;
+        pause_taken = 0;
       end else if (!ingress_holding) begin
         s_axis_tvalid <= 1'b0;
       end

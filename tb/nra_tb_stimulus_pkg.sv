@@ -19,6 +19,10 @@ package nra_tb_stimulus_pkg;
     logic [1:0] dest;
     logic [2:0] kind;
     logic last;
+
+    // idle cycles on s_axis ahead of the beat, counted from the acceptance of the beat before it, or -1
+    // when the driver may offer it at once
+    int pause;
   } beat_t;
 
   // Deterministic generator, so that every simulator sees the same stimulus
@@ -224,6 +228,9 @@ package nra_tb_stimulus_pkg;
     int ahead_page;
     int ahead_values;
     int late_from;
+    int unsent_page;
+    int pause_page;
+    int pause_cycles;
     int level_next;
     int value_next;
 
@@ -237,6 +244,9 @@ package nra_tb_stimulus_pkg;
       ahead_page = 0;
       ahead_values = 0;
       late_from = 0;
+      unsent_page = -1;
+      pause_page = -1;
+      pause_cycles = 0;
       level_next = 0;
       value_next = 0;
     endfunction
@@ -283,6 +293,7 @@ package nra_tb_stimulus_pkg;
       beat.dest = 2'(lane);
       beat.kind = kind;
       beat.last = 1'b0;
+      beat.pause = -1;
       if (garbage) begin
         beat.data = rng.bits1024();
         for (int i = 0; i < 4; i++) beat.keep[32 * i +: 32] = rng.next();
@@ -345,7 +356,9 @@ package nra_tb_stimulus_pkg;
     // Cut a column into beats: each LEVELS page is followed by the values its leaves take, or, with
     // values_last set, the values of page late_from (counted from 0) and after follow the last LEVELS
     // beat, against the producer rules. With ahead_values set, that many more values follow page
-    // ahead_page, also against the rules, and later pages send only what their leaves still lack.
+    // ahead_page, also against the rules, and later pages send only what their leaves still lack. Page
+    // unsent_page sends no values, and the values given are those of the other pages. The first VALUES
+    // beat after page pause_page waits pause_cycles idle cycles after that page is accepted.
     static function void column_beats(input prng rng, input page_policy pages, input int lane,
                                       input int index, input int tag, input shape_t shape,
                                       ref byte unsigned pairs[$], ref int unsigned values[$],
@@ -357,6 +370,8 @@ package nra_tb_stimulus_pkg;
       int most;
       int leaves;
       bit garbage;
+      int levels_page;
+      bit paced;
       garbage = pages.garbage;
       bytes = shape.width / 8;
       most = 128 / bytes;
@@ -364,6 +379,8 @@ package nra_tb_stimulus_pkg;
       next_value = 0;
       page = 0;
       leaves = 0;
+      levels_page = -1;
+      paced = pages.pause_page < 0;
       beats.push_back(start_beat(rng, garbage, lane, index, tag));
 
       while (next_pair < pairs.size() ||
@@ -376,6 +393,7 @@ package nra_tb_stimulus_pkg;
         if (pages.zero_percent > 0 && rng.chance(pages.zero_percent)) count = 0;
         if (count > pairs.size() - next_pair) count = pairs.size() - next_pair;
         beats.push_back(levels_beat(rng, garbage, lane, pairs, next_pair, count));
+        levels_page = page;
         needed = 0;
         for (int i = next_pair; i < next_pair + count; i++) begin
           if (takes_value(shape, pairs[i])) needed++;
@@ -390,6 +408,7 @@ package nra_tb_stimulus_pkg;
           if (needed < 0) needed = 0;
         end
         if (pages.values_last && page >= pages.late_from) needed = 0;
+        if (page == pages.unsent_page) needed = 0;
         page++;
         if (needed > values.size() - next_value) needed = values.size() - next_value;
         while (needed > 0 || (pages.zero_percent > 0 && rng.chance(pages.zero_percent / 2 + 1))) begin
@@ -403,6 +422,8 @@ package nra_tb_stimulus_pkg;
           if (pages.zero_percent > 0 && rng.chance(pages.zero_percent)) size = 0;
           if (size > needed) size = needed;
           beats.push_back(values_beat(rng, garbage, lane, shape.width, values, next_value, size, trailing));
+          if (levels_page == pages.pause_page && !paced) beats[beats.size() - 1].pause = pages.pause_cycles;
+          paced = paced || levels_page == pages.pause_page;
           next_value += size;
           needed -= size;
         end
@@ -414,6 +435,8 @@ package nra_tb_stimulus_pkg;
         size = values.size() - next_value;
         if (size > most) size = most;
         beats.push_back(values_beat(rng, garbage, lane, shape.width, values, next_value, size, 0));
+        if (levels_page == pages.pause_page && !paced) beats[beats.size() - 1].pause = pages.pause_cycles;
+        paced = paced || levels_page == pages.pause_page;
         next_value += size;
       end
       beats.push_back(empty_beat(rng, garbage, BEAT_END, lane));
@@ -590,11 +613,9 @@ package nra_tb_stimulus_pkg;
       tag = allocate_tag();
 
       // send the values after the last LEVELS beat, and let the scoreboard judge the column by the
-      // rule for late values
-      if (job.late_values) begin
-        job.pages.values_last = 1;
-        late_tags[tag] = 1;
-      end
+      // rule for late values, which also covers a page whose values are never sent
+      if (job.late_values) job.pages.values_last = 1;
+      if (job.late_values || job.pages.unsent_page >= 0) late_tags[tag] = 1;
       beats.delete();
       beat_maker::column_beats(rng, job.pages, job.lane, job.index, tag, shape, pairs, values, beats);
 
