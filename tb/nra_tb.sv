@@ -1508,9 +1508,10 @@ module nra_tb;
     end
   endtask
 
-  // Check the comparison for late values on lines made from the model: a 0 in place of a value passes,
-  // while a wrong nonzero value, a changed validity bit, the model's summary errors and a 0 in a column
-  // without late values each fail
+  // Check the comparison for late values on lines made from the model: a 0 in place of a value passes
+  // with error bit 2, and every value in place passes without it, while a wrong nonzero value, a changed
+  // validity bit, error bit 2 that does not match the entries at 0, and a 0 in a column without late values
+  // each fail
   function automatic void check_late_compare();
     column_record record;
     column_record plain;
@@ -1538,8 +1539,26 @@ module nra_tb;
     check(record.expected.exists(values_key) && record.expected.exists(validity_key) &&
           record.expected.exists(summary_key), "bench: lines of the made-up column with late values");
 
-    // two values read 0
+    // every value in place, summary errors 0000
     record.received = record.expected;
+    line = record.received[summary_key];
+    check(line.data[131:128] == 4'b0000, $sformatf("bench: the made-up column has errors %04b, not 0000",
+                                                   line.data[131:128]));
+    void'(record.compare(found));
+    check(found.size() == 0 && record.zeroed == 0,
+          $sformatf("bench: late values all in place give %0d misses and %0d zeroed entries, not 0 and 0",
+                    found.size(), record.zeroed));
+
+    // error bit 2 with every value in place
+    found.delete();
+    line.data[130] = 1'b1;
+    record.received[summary_key] = line;
+    void'(record.compare(found));
+    check(found.size() == 1, $sformatf("bench: late values all in place with error bit 2 give %0d misses, not 1",
+                                       found.size()));
+
+    // two values read 0, with error bit 2
+    found.delete();
     line = record.received[values_key];
     line.data[32 * 3 +: 32] = 32'h0;
     line.data[32 * 17 +: 32] = 32'h0;
@@ -1557,6 +1576,15 @@ module nra_tb;
     check(found.size() == 1, $sformatf("bench: late values with a wrong nonzero entry give %0d misses, not 1",
                                        found.size()));
 
+    // two values read 0, summary errors 0000
+    found.delete();
+    line.data[32 * 5 +: 32] = record.expected[values_key].data[32 * 5 +: 32];
+    record.received[values_key] = line;
+    record.received[summary_key] = record.expected[summary_key];
+    void'(record.compare(found));
+    check(found.size() == 1, $sformatf("bench: late values with entries at 0 and errors 0000 give %0d misses, not 1",
+                                       found.size()));
+
     // a leaf validity bit at 0
     found.delete();
     record.received = record.expected;
@@ -1565,18 +1593,6 @@ module nra_tb;
     record.received[validity_key] = line;
     void'(record.compare(found));
     check(found.size() == 1, $sformatf("bench: late values with a validity bit at 0 give %0d misses, not 1",
-                                       found.size()));
-
-    // the model's own summary, without error bit 2
-    found.delete();
-    record.received = record.expected;
-    line = record.received[summary_key];
-    check(line.data[131:128] == 4'b0100, $sformatf("bench: late values expect errors %04b, not 0100",
-                                                   line.data[131:128]));
-    line.data[131:128] = 4'b0000;
-    record.received[summary_key] = line;
-    void'(record.compare(found));
-    check(found.size() == 1, $sformatf("bench: late values with summary errors 0000 give %0d misses, not 1",
                                        found.size()));
 
     // a value at 0 in a column without late values

@@ -63,9 +63,9 @@ package nra_tb_scoreboard_pkg;
   endfunction
 
   // A column as the ingress accepted it, and the lines that came back for it. A column with
-  // late_values set had its values sent after its last LEVELS beat, against the producer rules. Its
-  // value entries may then read 0 where the model has a value, and its summary must show the
-  // model's counts with error bit 2 alone.
+  // late_values set had some values sent after a later LEVELS beat, or never, against the producer
+  // rules. Its value entries may then read 0 where the model has a value, and its summary must show
+  // the model's counts and errors, with error bit 2 also set when any entry reads 0 that way.
   class column_record;
     int tag;
     int lane;
@@ -116,9 +116,6 @@ package nra_tb_scoreboard_pkg;
       line_t lines[$];
       summary_t summary;
       build_column(descriptor, pairs, values, lines, summary);
-
-      // with late values the summary, the last line, flags values missing alone
-      if (late_values) lines[lines.size() - 1].data[131:128] = 4'b0100;
       foreach (lines[i]) expected[line_key(lines[i].stream, lines[i].address)] = lines[i];
       ended = 1;
     endfunction
@@ -127,6 +124,16 @@ package nra_tb_scoreboard_pkg;
     function int compare(ref string misses[$]);
       int compared;
       compared = 0;
+
+      // count the value entries that read 0 before the summary is judged
+      zeroed = 0;
+      if (late_values) begin
+        foreach (expected[key]) begin
+          if (expected[key].stream == 4'd0 && received.exists(key)) begin
+            zeroed += zeroed_entries(expected[key], received[key], shape.width);
+          end
+        end
+      end
       foreach (expected[key]) begin
         if (!received.exists(key)) begin
           misses.push_back($sformatf("tag %0d: missing line %s", tag,
@@ -134,12 +141,13 @@ package nra_tb_scoreboard_pkg;
         end else begin
           string difference;
           int zero_width;
-          zero_width = (late_values && expected[key].stream == 4'd0) ? shape.width : 0;
-          difference = line_difference(expected[key], received[key], zero_width);
-          if (zero_width > 0) zeroed += zeroed_entries(expected[key], received[key], zero_width);
+          line_t want;
+          want = expected[key];
+          if (late_values && zeroed > 0 && want.stream == 4'(SUMMARY_STREAM)) want.data[130] = 1'b1;
+          zero_width = (late_values && want.stream == 4'd0) ? shape.width : 0;
+          difference = line_difference(want, received[key], zero_width);
           if (difference != "") begin
-            misses.push_back($sformatf("tag %0d: %s: %s", tag,
-                                       line_text(expected[key].stream, expected[key].address), difference));
+            misses.push_back($sformatf("tag %0d: %s: %s", tag, line_text(want.stream, want.address), difference));
           end
           compared++;
         end
