@@ -1625,9 +1625,9 @@ module nra_tb;
   endfunction
 
   // Columns whose valid leaves wait for values: values missing, values late, few values spread over many
-  // LEVELS beats, fewer values than valid leaves, and a vector whose second window word comes late. Each
-  // is followed by a column on another lane. A case that does not finish is reported and the block is
-  // freed by a core reset, so that every case is tried.
+  // LEVELS beats, fewer values than valid leaves, a vector whose second window word comes late, a beat's
+  // values sent after a beat of null leaves with a set pause, and a first beat whose values are never
+  // sent. Each is followed by a column on another lane.
   task automatic test_missing_values();
     byte unsigned all_valid[$];
     byte unsigned late_leaves[$];
@@ -1640,8 +1640,10 @@ module nra_tb;
     int mixed_total;
     int mixed_first;
     byte unsigned split[$];
-    beat_t nothing;
-    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    byte unsigned paced[$];
+    int clean_lanes[3] = '{0, 1, 3};
+    longint unsent_seeds[3] = '{83, 80, 84};
+    int paced_before;
     check_late_compare();
 
     // 40 LEVELS beats of 128 valid leaves, and 21 of them for the late values
@@ -1739,26 +1741,122 @@ module nra_tb;
         job = stimulus.custom_job(lane, 4, sparse, 0, 4'b0000);
         sent = "a LEVELS beat with 3 valid leaves and their values, 39 of null leaves, one with 5 and their values";
       end
-      stimulus.lanes[lane].jobs.push_back(job);
-      begin_phase();
-      stimulus.schedule_jobs(0, 0);
-
-      // queue a clean column on another lane behind the END
-      stimulus.push_config(5, stimulus.nested(2, width_code, region + 32'h0008_0000), 0);
-      stimulus.add_job(clean_lane, 5, 100, stimulus.random_source(), stimulus.full_pages());
-      stimulus.schedule_jobs(0, 0);
-      $display("%s: lane %0d, %s, then a column on lane %0d", label, lane, sent, clean_lane);
-
-      // report a hang and clear it with a core reset, so that every case is tried
-      wait_settled(3000, label, settled);
-      if (!settled) begin
-        $display("%s: core reset to free the block at cycle %0d", label, cycle);
-        core_reset(20, 0, nothing);
-        continue;
-      end
-      report_rate(label);
-      check(phase_columns == 2, $sformatf("%s: %0d columns completed, not 2", label, phase_columns));
+      run_late_case(job, width_code, region, clean_lane, label, sent, settled);
     end
+
+    // A LEVELS beat of 1 to 7 valid leaves and their values, one of 128 valid leaves and one of 128 null
+    // leaves, then the 128 values of the second beat after a pause of 0 to 23 idle cycles
+    for (int valid = 1; valid <= 7; valid++) begin
+      for (int pause = 0; pause < 24; pause++) begin
+        column_job job;
+        string label;
+        string sent;
+        bit settled;
+        logic [31:0] region;
+        paced.delete();
+        for (int pair = 0; pair < 128; pair++) paced.push_back((pair < valid) ? 8'h01 : 8'h00);
+        repeat (128) paced.push_back(8'h01);
+        repeat (128) paced.push_back(8'h00);
+        label = $sformatf("late values after %0d valid leaves, pause %0d", valid, pause);
+        region = 32'h0E10_0000 + 32'h0002_0000 * (24 * (valid - 1) + pause);
+        stimulus.push_config(4, stimulus.flat(1, 2, region), 0);
+        job = stimulus.custom_job(2, 4, paced, 0, 4'b0000);
+        job.late_values = 1;
+        job.pages.late_from = 1;
+        job.pages.pause_page = 2;
+        job.pages.pause_cycles = pause;
+        paced_before = paced_beats;
+        sent = $sformatf("LEVELS beats of %0d, 128 and 0 valid leaves, then the second beat's values", valid);
+        run_late_case(job, 2, region, clean_lanes[pause % 3], label, sent, settled);
+        if (settled) check(paced_beats == paced_before + 1, $sformatf("%s: the pause was not measured", label));
+      end
+    end
+
+    // Two depths: two LEVELS beats of 128 pairs, only the second followed by its values, then a beat of 3
+    // valid leaves whose values come after a pause of 0 to 23 idle cycles. Each width draws its pairs from
+    // a seed of its own, so that they do not depend on the cases before.
+    for (int width_code = 0; width_code < 3; width_code++) begin
+      for (int pause = 0; pause < 24; pause++) begin
+        column_job job;
+        record_source source;
+        prng own;
+        string label;
+        string sent;
+        bit settled;
+        int first_leaves;
+        int second_leaves;
+        logic [31:0] region;
+        byte unsigned pairs[$];
+        int unsigned values[$];
+        label = $sformatf("first values never sent at %0d bits, pause %0d", 8 << width_code, pause);
+        region = 32'h0F80_0000 + 32'h0002_0000 * (24 * width_code + pause);
+        stimulus.push_config(4, stimulus.nested(2, width_code, region), 0);
+        own = new(unsent_seeds[width_code]);
+        source = new(own);
+        source.shape = decode(stimulus.table_view[4]);
+        source.leaf_null_percent = 30;
+        source.null_percent = 10;
+        source.empty_percent = 10;
+        source.set_lengths(1, 3);
+        source.emit_pairs(256, pairs, values);
+        while (pairs.size() > 256) void'(pairs.pop_back());
+        pairs.push_back(8'h05);
+        pairs.push_back(8'h25);
+        pairs.push_back(8'h25);
+        first_leaves = 0;
+        second_leaves = 0;
+        for (int pair = 0; pair < 256; pair++) begin
+          if (takes_value(source.shape, pairs[pair])) begin
+            if (pair < 128) first_leaves++;
+            else second_leaves++;
+          end
+        end
+        check(first_leaves > 0 && second_leaves > 0, $sformatf("%s: %0d and %0d valid leaves, not both above 0",
+                                                               label, first_leaves, second_leaves));
+
+        // send the values of the second and third beats only, each value with bit 0 set
+        job = stimulus.custom_job(2, 4, pairs, 0, 4'b0100);
+        job.drop_values = first_leaves;
+        foreach (job.custom_values[i]) job.custom_values[i] = job.custom_values[i] | 32'd1;
+        job.pages.level_sizes = '{128, 128, 3};
+        job.pages.unsent_page = 0;
+        job.pages.pause_page = 2;
+        job.pages.pause_cycles = pause;
+        sent = $sformatf("LEVELS beats of 128, 128 and 3 pairs with %0d, %0d and 3 valid leaves, the first %s",
+                         first_leaves, second_leaves, "without values");
+        paced_before = paced_beats;
+        run_late_case(job, width_code, region, clean_lanes[width_code], label, sent, settled);
+        if (settled) check(paced_beats == paced_before + 1, $sformatf("%s: the pause was not measured", label));
+      end
+    end
+  endtask
+
+  // Send a column whose values come late or never, then a clean column on another lane behind its END.
+  // A case that does not finish is reported and the block is freed by a core reset, so that the next
+  // case can run.
+  task automatic run_late_case(input column_job job, input int width_code, input logic [31:0] region,
+                               input int clean_lane, input string label, input string sent, output bit settled);
+    beat_t nothing;
+    nothing = beat_maker::empty_beat(stimulus.rng, 0, BEAT_END, 0);
+    stimulus.lanes[job.lane].jobs.push_back(job);
+    begin_phase();
+    stimulus.schedule_jobs(0, 0);
+
+    // queue a clean column on another lane behind the END
+    stimulus.push_config(5, stimulus.nested(2, width_code, region + 32'h0008_0000), 0);
+    stimulus.add_job(clean_lane, 5, 100, stimulus.random_source(), stimulus.full_pages());
+    stimulus.schedule_jobs(0, 0);
+    $display("%s: lane %0d, %s, then a column on lane %0d", label, job.lane, sent, clean_lane);
+
+    // report a hang and clear it with a core reset
+    wait_settled(3000, label, settled);
+    if (!settled) begin
+      $display("%s: core reset to free the block at cycle %0d", label, cycle);
+      core_reset(20, 0, nothing);
+      return;
+    end
+    report_rate(label);
+    check(phase_columns == 2, $sformatf("%s: %0d columns completed, not 2", label, phase_columns));
   endtask
 
   task automatic test_tap_update();
@@ -2076,7 +2174,7 @@ module nra_tb;
         test_surplus();
       end
       "missing_values": begin
-        watchdog_cycles = cycle + 24000;
+        watchdog_cycles = cycle + 300000;
         test_missing_values();
       end
       "tap_update": begin
