@@ -362,8 +362,11 @@ rules every value that the vector can take has arrived too. When staging and the
 value queue are empty, the values that it still lacks are the ones carried in
 the value repacker (at most seven, short of a staging word), and after them
 none. Dense staging shows the carried values, padded with zeros, to that one
-vector as its window word, and drops the word once the vector is taken, because
-later values may still complete it. This is what lets a sparse column pass a
+vector as its window word, with a zero word above it when the vector needs two.
+Both words are shown in the same cycle, because the next value beat or level
+beat can end the condition, and reads from staging wait while such a word is
+shown. The words are dropped once the vector is taken, because later values may
+still complete them. This is what lets a sparse column pass a
 long run of null leaves when its last values fill only part of a word. A window
 word that a vector passes this way is counted as owed, and staging skips that
 many words when they arrive, so each later value still reaches its own leaf. A
