@@ -370,42 +370,47 @@ proc net_driver {net} {
   return "NULL"
 }
 
-# Find the registers that take or drive a stream port through buffers alone
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  if {![string match {[sm]_axis_*} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set front [list $net]
-    while {[llength $front]} {
-      set next {}
-      foreach front_net $front {
-        foreach iterm [$front_net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          if {[clocked $inst]} {
-            dict set port_registers [$inst getName] $inst
-          } elseif {[single_input $inst] && [output_net $inst] ne "NULL"} {
-            lappend next [output_net $inst]
+# Find the registers that take or drive the ports of a pattern through
+# buffers alone
+proc find_port_registers {block pattern} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set front [list $net]
+      while {[llength $front]} {
+        set next {}
+        foreach front_net $front {
+          foreach iterm [$front_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clocked $inst]} {
+              dict set registers [$inst getName] $inst
+            } elseif {[single_input $inst] && [output_net $inst] ne "NULL"} {
+              lappend next [output_net $inst]
+            }
+          }
+        }
+        set front $next
+      }
+    } else {
+      set driver [net_driver $net]
+      while {$driver ne "NULL" && ![clocked $driver] && [single_input $driver]} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set driver [net_driver [$iterm getNet]]
           }
         }
       }
-      set front $next
-    }
-  } else {
-    set driver [net_driver $net]
-    while {$driver ne "NULL" && ![clocked $driver] && [single_input $driver]} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set driver [net_driver [$iterm getNet]]
-        }
+      if {$driver ne "NULL" && [clocked $driver]} {
+        dict set registers [$driver getName] $driver
       }
     }
-    if {$driver ne "NULL" && [clocked $driver]} {
-      dict set port_registers [$driver getName] $driver
-    }
   }
+  return $registers
 }
+set port_registers [find_port_registers $block {[sm]_axis_*}]
 set arrivals [dict create]
 set total 0.0
 dict for {name inst} $port_registers {
@@ -475,6 +480,46 @@ dict for {gate_name gate_arrivals} $gates {
     $count $gate_name [llength $gate_arrivals] [expr {$deficit * 1000}]]
 }
 puts "eco: $delayed clock delay buffers"
+
+# Move a port register that lies far after the mean from its clock leaf onto
+# the leaf buffer's input net, which takes the buffer's delay out of its
+# latency. Scan chain ends count as port registers at sign-off too: two
+# gather registers on the ends of chains 34 and 35 came 45 ps after the mean
+# at SS, against 44 ps of port skew. Only a leaf driven by a plain buffer
+# qualifies, so that gating and polarity stay as they were.
+set port_late $::env(FLOW_PORT_LATE)
+set late_candidates [dict merge $port_registers [find_port_registers $block {scan_in*}] \
+  [find_port_registers $block {scan_out*}]]
+set late_arrivals {}
+dict for {name inst} $late_candidates {
+  lappend late_arrivals [list $name [get_property [get_pins $name/CLK] arrival_max_rise]]
+}
+set late_arrivals [lsort -real -decreasing -index 1 $late_arrivals]
+foreach entry [lrange $late_arrivals 0 4] {
+  puts [format "eco: port register %s at %.1f ps from the mean" [lindex $entry 0] \
+    [expr {([lindex $entry 1] - $mean) * 1000}]]
+}
+set lifted 0
+foreach entry $late_arrivals {
+  lassign $entry name arrival
+  if {$arrival < $mean + $port_late} break
+  set iterm [[dict get $late_candidates $name] findITerm CLK]
+  set leaf [$iterm getNet]
+  set driver [net_driver $leaf]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "eco: %s at %.4f ns is late but its leaf has no plain buffer" $name $arrival]
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  touch $leaf
+  touch $parent
+  incr lifted
+  puts [format "eco: %s, %.1f ps after the mean, moves from %s onto %s" $name \
+    [expr {($arrival - $mean) * 1000}] [$leaf getName] [$parent getName]]
+}
+puts "eco: $lifted late port registers moved onto their leaf buffer's input"
 
 # Repair hold on the extracted wires. The base flow's margin left an SRAM
 # address pin 0.5 ps short at FF on sign-off's wires.
