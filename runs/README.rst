@@ -454,3 +454,47 @@ Each run that decided something has a record beside this table.
      - 0 (router), 0 (deck)
      - 301,592 die, 39,274 cells after synthesis
      - ``missing-values.rst``
+   * - lane, RTL that settles both window words, whole run in ``make
+       signoff`` (commit 8978a18)
+     - nra_lane
+     - signed off
+     - +32.8 (SS, extracted)
+     - 0
+     - +6.3
+     -
+     - 0 (router), 0 (deck)
+     - 32,170 die, 55,764 cells after synthesis
+     - ``settle-both-words.rst``
+   * - top, RTL that settles both window words, base layout, slack and
+       electrical
+     - nra
+     - GDS
+     - -48.0 (SS, extracted)
+     - -21.3
+     - +12.0
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``settle-both-words.rst``
+   * - top, after its timing ECO, whole run (commit 8978a18), clocks failed
+       on port skew
+     - nra
+     - GDS
+     - not kept (slack passed)
+     -
+     -
+     -
+     -
+     - 301,592 die
+     - ``settle-both-words.rst``
+   * - top, after its timing ECO with the late port register step, whole run
+       in ``make signoff`` (commit e3aaacb); flat timing at SS failed
+     - nra
+     - signed off
+     - +2.3 (SS, extracted)
+     - 0
+     - +14.1
+     -
+     - 0 (router), 0 (deck)
+     - 301,592 die, 39,323 cells after synthesis
+     - ``settle-both-words.rst``

@@ -10,19 +10,19 @@ nra,bench_sustained_start_ns,47
 nra,bench_virus_end_ns,4799
 nra,bench_virus_pairs_per_cycle,30.76
 nra,bench_virus_start_ns,47
-nra,cell_area_um2,12869
+nra,cell_area_um2,13236.6
 nra,core_area_um2,296734
 nra,die_area_um2,301592
 nra,excepted_endpoints,162
 nra,exceptions,15
-nra,hold_slack_ns,0.013251
+nra,hold_slack_ns,0.014083
 nra,max_delays_ns,10.889
 nra,period_ns,0.889
-nra,power_mw,375.479
-nra,setup_slack_ns,0.003822
-nra,synth_cells,39274
+nra,power_mw,375.933
+nra,setup_slack_ns,0.002324
+nra,synth_cells,39323
 nra,timed_endpoints,160332
-nra,wire_length_um,2.78864e+06
+nra,wire_length_um,2.83857e+06
 nra_lane,bench_cycles,5449
 nra_lane,bench_egress_values_per_cycle_after_stall,32.38
 nra_lane,bench_pairs_per_cycle,30.12
@@ -34,15 +34,15 @@ nra_lane,bench_sustained_start_ns,47
 nra_lane,bench_virus_end_ns,4799
 nra_lane,bench_virus_pairs_per_cycle,30.76
 nra_lane,bench_virus_start_ns,47
-nra_lane,cell_area_um2,11547.2
+nra_lane,cell_area_um2,11720.2
 nra_lane,core_area_um2,31372.1
 nra_lane,die_area_um2,32170.1
 nra_lane,excepted_endpoints,0
 nra_lane,exceptions,5
-nra_lane,hold_slack_ns,0.007717
+nra_lane,hold_slack_ns,0.006301
 nra_lane,period_ns,0.889
-nra_lane,power_mw,69.734
-nra_lane,setup_slack_ns,0.046818
-nra_lane,synth_cells,56243
-nra_lane,timed_endpoints,121811
-nra_lane,wire_length_um,660734
+nra_lane,power_mw,69.2454
+nra_lane,setup_slack_ns,0.032795
+nra_lane,synth_cells,55764
+nra_lane,timed_endpoints,120912
+nra_lane,wire_length_um,668451
