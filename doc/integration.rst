@@ -30,16 +30,16 @@ southwest corner, and the LEF gives each pin's exact shape.
      - Pins
      - Span
    * - west
-     - M4 (674), M6 (486)
+     - M4 (664), M6 (496)
      - ``s_axis_*``
      - 1,160
-     - y = 78.0 to 175.5 (``s_axis_tkeep`` from 78.0, ``s_axis_tdata`` from
-       96.1); ``s_axis_tlast``, which the block ignores, at y = 2.0
+     - y = 76.0 to 175.4 (``s_axis_tkeep`` from 76.0, ``s_axis_tdata`` from
+       89.4); ``s_axis_tlast``, which the block ignores, at y = 2.0
    * - east
-     - M4 (689), M6 (510)
+     - M4 (686), M6 (513)
      - ``m_axis_*``
      - 1,199
-     - y = 90.0 to 205.7
+     - y = 90.0 to 203.7
    * - south
      - M5
      - ``clk`` at x = 4.0, ``rst_n`` at x = 20.0
@@ -49,16 +49,16 @@ southwest corner, and the LEF gives each pin's exact shape.
      - M5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``
      - 6
-     - ``tck`` at x = 97.5, the others at x = 124.5 to 124.9
+     - ``tck`` at x = 91.2, the others at x = 124.5 to 124.9
    * - south
      - M5
      - ``scan_en`` at x = 440.1; ``scan_in[39:0]``, ``scan_out[39:0]``
      - 81
-     - x = 13.4 to 589.9; each lane's eight chains under that lane, the top's
+     - x = 12.3 to 589.9; each lane's eight chains under that lane, the top's
        eight (bits 32 to 39) along the band
 
 The figures come from the final DEF of the delivered layout
-(``runs/missing-values.rst``).
+(``runs/settle-both-words.rst``).
 
 Clock
 -----
@@ -78,38 +78,38 @@ across the lanes and the top.
      - FF
      - Run
    * - insertion delay, every register
-     - at most 563.6 ps
+     - at most 564.3 ps
      -
      -
      - ``make checks`` (flat, both netlists)
    * - skew across partitions
-     - 32.9 ps
+     - 18.7 ps
      -
      -
      - ``make checks``
-   * - mean arrival at the 2,424 ``clk`` port registers
-     - 522.8 ps
-     - 408.6 ps
-     - 347.9 ps
+   * - mean arrival at the 2,423 ``clk`` port registers
+     - 502.0 ps
+     - 392.5 ps
+     - 334.3 ps
      - top's whole run
    * - skew among those registers (limit 44.45 ps)
-     - 43.4 ps
-     - 31.9 ps
-     - 25.8 ps
+     - 22.6 ps
+     - 20.9 ps
+     - 22.4 ps
      - top's whole run
    * - mean arrival at the 9 ``tck`` port registers
-     - 268.4 ps
-     - 207.7 ps
-     - 177.4 ps
+     - 261.0 ps
+     - 204.0 ps
+     - 175.4 ps
      - top's whole run
 
-The figures come from the delivered layout (``runs/missing-values.rst``).
+The figures come from the delivered layout (``runs/settle-both-words.rst``).
 
 The port budgets below count from the mean clock arrival at the port
 registers, which lies one insertion delay after the pin. The block's Liberty
 times the ports from the ``clk`` pin, so that delay is included when you time
 the block by its views. When you plan the neighbours by the budgets instead,
-balance their clocks to the registers' arrival (523 ps at SS) and not to the
+balance their clocks to the registers' arrival (502 ps at SS) and not to the
 pin.
 
 ``tck`` runs at up to 50 MHz and is asynchronous to ``clk``. With ``test_mode``
@@ -132,28 +132,28 @@ add a register slice outside if your wire is longer than planned.
      - Worst slack inside, top's final layout
    * - ``s_axis_*`` inputs, ``s_axis_tready``
      - 355 ps
-     - setup +3.8 ps at SS (``s_axis_tdata[751]``), hold +33.2 ps at FF
-       (``s_axis_tdata[36]``)
+     - setup +2.3 ps at SS (``s_axis_tdata[1022]``), hold +52.6 ps at FF
+       (``s_axis_tdest[0]``)
    * - ``m_axis_*`` outputs, ``m_axis_tready``
      - 445 ps
-     - setup +87.3 ps at SS (``m_axis_tdata[896]``), hold +49.7 ps at FF
-       (``m_axis_tdata[388]``); ``m_axis_tready`` setup +14.2 ps at SS
+     - setup +114.4 ps at SS (``m_axis_tdata[932]``), hold +55.9 ps at FF
+       (``m_axis_tdata[396]``); ``m_axis_tready`` setup +16.1 ps at SS
    * - test ports, scan ports
      - 10 ns (half the ``tck`` period)
-     - ``tdo`` setup +8.44 ns at SS (func mode), hold +456 ps at FF (shift
+     - ``tdo`` setup +8.48 ns at SS (func mode), hold +429 ps at FF (shift
        and capture modes)
 
 The slack figures come from the top's whole sign-off run on the delivered
-layout (``runs/missing-values.rst``). Your neighbour on the west must deliver
+layout (``runs/settle-both-words.rst``). Your neighbour on the west must deliver
 ``s_axis_*`` within 355 ps of the registers' clock, and the bridge must
 capture ``m_axis_*`` with 445 ps left for its wire and setup.
 
 ``tdo`` changes on the falling edge of ``tck``, and its budget counts to the
 next falling edge, one period after the launch, which suits a tester that
-strobes there. ``tdo`` follows the falling edge at the ``tck`` pin by 1.83 ns
-at SS and 0.95 ns at FF. A receiver on an IEEE 1149.1 chain samples on the
+strobes there. ``tdo`` follows the falling edge at the ``tck`` pin by 1.78 ns
+at SS and 0.92 ns at FF. A receiver on an IEEE 1149.1 chain samples on the
 rising edge in between, so it has half the period less that delay for its
-wire and setup, 8.17 ns at SS with ``tck`` at 50 MHz.
+wire and setup, 8.22 ns at SS with ``tck`` at 50 MHz.
 
 Reset
 -----
@@ -208,22 +208,22 @@ its own rail under it.
      - Value
      - Run
    * - block power, as the top's IR analysis counts it
-     - 375.5 mW (each lane at 69.73 mW, from the lane's own whole run)
+     - 375.9 mW (each lane at 69.25 mW, from the lane's own whole run)
      - top's whole run
    * - each lane at the virus
-     - 69.73 mW (SRAMs 43.2 as sign-off counts them)
+     - 69.25 mW (SRAMs 43.2 as sign-off counts them)
      - lane's whole run
    * - current in each rail
-     - 536 mA (671 mA at 1.25 times virus power)
-     - from 375.5 mW at 0.70 V
+     - 537 mA (671 mA at 1.25 times virus power)
+     - from 375.9 mW at 0.70 V
    * - mean current a bump
      - 8.5 mA (63 bumps a rail)
-     - from 536 mA
+     - from 537 mA
    * - cell power, virus against the sustained workload
-     - 166.30 mW against 160.59 mW
+     - 166.57 mW against 160.84 mW
      - ``make checks`` on the final netlists
 
-The runs are those of the delivered layout (``runs/missing-values.rst``).
+The runs are those of the delivered layout (``runs/settle-both-words.rst``).
 
 The SRAM figures rest on typical-only macro models and on the specification's
 per-macro access power, so they are estimates. Leakage is under 1 mW at each
@@ -251,41 +251,41 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - Run
    * - top, worst node
      - 1.5%
-     - 1.32% (9.24 mV, x = 5.5 um, y = 113.1 um)
-     - 1.36% (9.52 mV, x = 237.9 um, y = 150.7 um)
+     - 1.34% (9.38 mV, x = 6.1 um, y = 123.4 um)
+     - 1.32% (9.24 mV, x = 78.7 um, y = 302.9 um, in lane 0's outline)
      - top's whole run
    * - inside a lane
      - 0.9%
-     - 0.490% (3.43 mV)
-     - 0.473% (3.31 mV)
+     - 0.825% (5.78 mV)
+     - 0.492% (3.45 mV)
      - lane's whole run
    * - bump to lane cell, bound (worst of each level added)
      - 2.4%
+     - 2.17%
      - 1.81%
-     - 1.83%
      - sum of the rows above
    * - the same at 1.25 times virus power
      - 3%
-     - 2.26%
-     - 2.29%
+     - 2.71%
+     - 2.27%
      - scaled
 
-The runs are those of the delivered layout (``runs/missing-values.rst``).
+The runs are those of the delivered layout (``runs/settle-both-words.rst``).
 
 Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
 (package, bumps and the chip's own supply network) therefore belongs to the
 chip and is not part of the block's 3%. At 1.25 times virus power the block
-uses at most 2.29% of its 3% per rail, which leaves about 0.71% (5.0 mV) to
-the chip on each rail. The static analysis at both levels is described in
+uses at most 2.71% of its 3% on VDD and 2.27% on VSS, which leaves about
+0.29% (2.0 mV) of VDD and 0.73% (5.1 mV) of VSS to the chip. The static analysis at both levels is described in
 ``ir.rst``.
 
 Scan
 ----
 
 Scan uses 40 chains at the top's pins. Chains 0 to 31 pass through the lanes,
-eight a lane from lane 0 on, and hold 2,047 or 2,048 flops each. Chains 32 to
-39 belong to the top and hold 2,529 or 2,530 flops (``checks-third.rst``). To
-test the block:
+eight a lane from lane 0 on, and hold up to 2,054 flops each. Chains 32 to
+39 belong to the top and hold up to 2,530 flops (``make checks``, scan shift).
+To test the block:
 
 #. Set ``test_mode`` to 1. Every core register is then clocked from ``tck``
    through the clock mux, and the core reset is held off.

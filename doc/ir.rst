@@ -692,11 +692,11 @@ With the final virus and the final layouts, the two levels read as follows.
      - 1.5%
      - base layout of commit f2335e7, ``--only power,ir``
    * - top, delivered layout
-     - 375.5 mW (lanes at 69.73 mW each)
-     - 1.32% (9.24 mV, west edge of the band)
-     - 1.36% (9.52 mV, below lane 1)
+     - 375.9 mW (lanes at 69.25 mW each)
+     - 1.34% (9.38 mV, west edge of the band)
+     - 1.32% (9.24 mV, in lane 0's outline)
      - 1.5%
-     - top's whole run of ``runs/missing-values.rst``
+     - top's whole run of ``runs/settle-both-words.rst``
    * - lane
      - 68.9 mW
      - 0.483% (3.38 mV)
@@ -704,14 +704,14 @@ With the final virus and the final layouts, the two levels read as follows.
      - 0.9%
      - lane virus2
    * - lane, delivered layout
-     - 69.73 mW
-     - 0.490% (3.43 mV)
-     - 0.473% (3.31 mV)
+     - 69.25 mW
+     - 0.825% (5.78 mV, a clock leaf buffer at a row end beside tile SRAM 0)
+     - 0.492% (3.45 mV)
      - 0.9%
-     - lane's whole run of ``runs/missing-values.rst``
+     - lane's whole run of ``runs/settle-both-words.rst``
 
 Added worst to worst, the bound from a bump to a lane cell on the delivered
-layouts is 1.81% on VDD and 1.83% on VSS at virus power, or 2.26% and 2.29% at
+layouts is 2.17% on VDD and 1.81% on VSS at virus power, or 2.71% and 2.27% at
 1.25 times virus power, against 3%.
 
 Not yet checked
