@@ -301,14 +301,15 @@ goes on as follows.
    * - VALUES sent ahead of the LEVELS beat whose valid leaves take them,
        against the producer rules
      - values that find the dense staging full are dropped as left over; error
-       bit 3. Later valid leaves take the values kept after them, or 0 without
-       error bit 2 when none is left
+       bit 3. Later valid leaves take the values kept after them, or 0 when
+       none is left, and error bit 2 may then be set
    * - VALUES sent after a later LEVELS beat of their lane, or never sent,
        against the producer rules
      - a valid leaf takes its value if the value arrives before the lane's
-       level queue is full (two LEVELS or END beats waiting), and 0 otherwise;
-       error bit 2. A value that arrives after its leaf took 0 is dropped but
-       counts as received, and each later value still goes to its own leaf
+       level queue is full (two LEVELS or END beats waiting), and its value or
+       0 otherwise. A leaf that takes 0 sets error bit 2. A value that arrives
+       after its leaf took 0 is dropped but counts as received, and each later
+       value still goes to its own leaf
 
 Producer rules
 --------------

@@ -498,3 +498,14 @@ Each run that decided something has a record beside this table.
      - 0 (router), 0 (deck)
      - 301,592 die, 39,323 cells after synthesis
      - ``settle-both-words.rst``
+   * - probe of two Errors rows on the RTL of 55a10d3 (``make
+       probe-errors``)
+     - nra
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``errors-rows.rst``

@@ -40,7 +40,7 @@ CHECK_RTL := $(call design_list,$(TOP_DESIGN),["files"])
 # A missing input fails the check by name
 check_inputs = for file in $(1); do [ -r $$file ] || { echo "FAIL: missing input $$file"; exit 1; }; done
 
-.PHONY: checks check-flat check-start-hold check-clock check-slvt check-power check-scan check-reset check-bist
+.PHONY: probe-errors checks check-flat check-start-hold check-clock check-slvt check-power check-scan check-reset check-bist
 
 $(CHECK_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -155,3 +155,15 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: checks that failed:$$failed"; exit 1; fi; \
 	echo "PASS: every check passed ($(CHECKS))"
+
+# ---------------------------------------------------------------------------
+# Probe of two Errors rows on the RTL, outside the checks: it fails only on a
+# column that never completes, and prints what each leaf took
+# ---------------------------------------------------------------------------
+
+probe-errors: $(CHECK_CELLS)
+	mkdir -p $(CHECKS_WORK)/probe
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) tb/nra_model_pkg.sv tb/nra_tb_stimulus_pkg.sv \
+	  tb/nra_tb_scoreboard_pkg.sv tests/errors_rows_probe_tb.sv > $(CHECKS_WORK)/probe/files.f
+	$(CHECK_SIM) errors_rows_probe_tb $(CHECKS_WORK)/probe/files.f > $(CHECKS_WORK)/probe/probe.log 2>&1; \
+	  status=$$?; grep -E '^(ROW|PROBE)|summary' $(CHECKS_WORK)/probe/probe.log; exit $$status
