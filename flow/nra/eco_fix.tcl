@@ -250,15 +250,18 @@ puts "eco: slew repair added $slew_new cells"
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_REPAIR_MARGIN) -skip_pin_swap
 report_worst_slack -max -digits 4
 
-# Take out hold buffers strung right before the end of a setup miss, as far
-# as the hold slack allows at every corner. Earlier rounds timed the stream
-# ports with the max input delays read as ps, so their hold repair padded
-# paths whose setup had no such slack.
+# Take out hold buffers strung right before the end of a path within the
+# setup margin, until the path has the margin at the slow corner or hold
+# would drop below its own margin at some corner. Earlier rounds timed the
+# stream ports with the max input delays read as ps, so their hold repair
+# padded paths whose setup had no such slack. The setup margin covers the
+# flat timing's input reference, the mean arrival over every register with
+# the lanes' included, which lies about 7 ps after this timer's at SS.
 set setup_margin $::env(FLOW_SETUP_MARGIN)
 set hold_margin $::env(FLOW_HOLD_MARGIN)
 set removed {}
 set ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max $setup_margin] {
   set end [get_property $path endpoint]
   set chain {}
@@ -293,9 +296,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
   }
 
   # Take out buffers, nearest the end first, while every corner keeps the margin
+  set setup [get_property $path slack]
   set taken {0.0 0.0 0.0}
   set count 0
   foreach inst $chain {
+    if {$setup + [lindex $taken 0] >= $setup_margin} break
     set name [get_full_name $inst]
     set after [lmap sum $taken delay [dict get $delays $name] {expr {$sum + $delay}}]
     set fits 1

@@ -247,9 +247,9 @@ top-slack:
 # The last fixes on the routed top, timed with the constraints and wires of
 # the sign-off slack run on it: the detour of a late port branch taken out,
 # slews over the limit repaired (the test inputs' nets too), setup within 5 ps
-# repaired, hold buffers off a setup miss where hold allows, early gated
-# port registers delayed and late ones taken off their leaf buffer, and far
-# registers of a clock leaf onto a buffer of their own. Its result is the
+# repaired, hold buffers off paths within 20 ps of setup where hold allows,
+# early gated port registers delayed and late ones taken off their leaf
+# buffer, and far registers of a clock leaf onto a buffer of their own. Its result is the
 # variant that sign-off reads.
 TOP_FIX_FROM ?= base
 TOP_FIX_VARIANT ?= final
@@ -273,7 +273,7 @@ $(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_FIX_SOURCE)/6_final.odb $(TOP_HOOKS)/eco_
 	FLOW_SPEF_slow=$(TOP_FIX_SLACK)/parasitics/SS.spef FLOW_SPEF_typical=$(TOP_FIX_SLACK)/parasitics/TT.spef \
 	FLOW_SPEF_fast=$(TOP_FIX_SLACK)/parasitics/FF.spef \
 	FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
-	FLOW_SETUP_MARGIN=0.010 FLOW_HOLD_MARGIN=0.010 \
+	FLOW_SETUP_MARGIN=0.020 FLOW_HOLD_MARGIN=0.010 \
 	FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
 	FLOW_PORT_EARLY=0.030 FLOW_PORT_LATE=0.020 FLOW_CLOCK_DELAY_STEP=0.031 FLOW_CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_R \
 	FLOW_DETOUR_REACH=40 FLOW_DETOUR_SIDE_SLACK=0.1 FLOW_SLEW_MARGIN=5 FLOW_SETUP_REPAIR_MARGIN=0.005 \
