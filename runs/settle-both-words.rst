@@ -291,31 +291,32 @@ and passed everything else::
 The lane's SLVT share is 13.4% (10,005 of 74,610 cells). The flat miss is on
 the same path as sign-off's worst setup, ``s_axis_tdata[1022]`` into
 ``u_ingress.beat_data[1022]``, through nine hold buffers (total -98.4 ps over
-the ends that miss). The two timers disagree on its clocks:
+the ends that miss). The flat script, run once more as a probe on the top alone with the
+lanes as their timing views, read +3.2 ps on that path. Its capturing clock
+arrived at 479.9 ps in both runs, and only the input budget's reference
+moved:
 
 .. list-table::
    :header-rows: 1
 
    * - At SS
-     - Sign-off
+     - Top alone, lanes as views
      - Flat check
-   * - reference of the input budget (mean arrival)
-     - 502.0 ps, over the 2,423 port registers
+   * - reference of the input budget (mean clock arrival over the registers)
+     - 538.2 ps
      - 545.4 ps
    * - clock arrival at ``u_ingress.beat_data[1022]``
-     - 518.7 ps
+     - 479.9 ps
      - 479.9 ps
    * - setup slack
-     - +2.3 ps
+     - +3.2 ps
      - -4.0 ps
 
-On the earlier layout the flat check's worst setup at SS was +14.7 ps where
-sign-off read +3.8 ps. The cause of the 39 ps between the two arrivals at the same register
-was not found, and no further ECO round was run: one round with its whole run
-and the checks takes about 100 minutes. The timing ECO's hold-buffer step
-keeps 10 ps of hold at FF by its own timer on these paths, where sign-off reads
-at least 52.6 ps of hold at FF on every ``s_axis`` input in func mode, so there is room on the
-hold side for a round that aims at the flat check's setup.
+The flat check counts the mean over every register, the lanes' included,
+which lies 7.2 ps after the top's own mean. The timing ECO's hold-buffer step
+read only the 50 worst ends and left this end's nine hold buffers in place.
+The next round (``runs/flat-input-margin.rst``) takes hold buffers off every
+end within 20 ps of setup.
 
 Not run or not checked
 ----------------------
