@@ -526,6 +526,33 @@ foreach entry $late_arrivals {
 }
 puts "eco: $lifted late port registers moved onto their leaf buffer's input"
 
+# Pad hold on the stream outputs against the fast corner's own reference.
+# The flat timing counts the output budget from the mean of every register,
+# the lanes' included, and at FF that lies about 60 ps after the reference
+# of the top alone, so m_axis_tdata[396] met hold by 0.2 ps there while
+# sign-off read 56 ps.
+set output_margin $::env(FLOW_OUTPUT_HOLD_MARGIN)
+if {$output_margin > 0} {
+  set fast_reference ""
+  set sdc [open $::env(FLOW_SDC_FAST)]
+  while {[gets $sdc line] >= 0} {
+    if {[regexp {^set_output_delay .* -min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{m_axis_tdata} \
+           $line -> fast_reference]} {
+      break
+    }
+  }
+  close $sdc
+  if {$fast_reference eq ""} {
+    puts "eco: no output reference in $::env(FLOW_SDC_FAST)"
+    exit 1
+  }
+  set stream_outputs [get_ports {m_axis_* s_axis_tready}]
+  set_output_delay [expr {-$output_margin}] -min -add_delay -clock [get_clocks clk] \
+    -reference_pin [get_pins $fast_reference] $stream_outputs
+  puts [format "eco: %d stream outputs held %.0f ps past %s" [llength $stream_outputs] \
+    [expr {$output_margin * 1000}] $fast_reference]
+}
+
 # Repair hold on the extracted wires. The base flow's margin left an SRAM
 # address pin 0.5 ps short at FF on sign-off's wires.
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap

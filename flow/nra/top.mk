@@ -244,45 +244,62 @@ TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 top-slack:
 	$(call signoff_slack,base,$(TOP_SLACK_OUT))
 
-# The last fixes on the routed top, timed with the constraints and wires of
-# the sign-off slack run on it: the detour of a late port branch taken out,
-# slews over the limit repaired (the test inputs' nets too), setup within 5 ps
-# repaired, hold buffers off paths within 20 ps of setup where hold allows,
-# early gated port registers delayed and late ones taken off their leaf
-# buffer, and far registers of a clock leaf onto a buffer of their own. Its result is the
-# variant that sign-off reads.
-TOP_FIX_FROM ?= base
-TOP_FIX_VARIANT ?= final
-TOP_FIX_SLACK ?= $(TOP_SLACK_OUT)
-TOP_FIX_SOURCE := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_FROM)
+# The last fixes on the routed top, in two rounds, each timed with the
+# constraints and wires of the sign-off slack run on the layout before it.
+# The first takes out the detour of a late port branch, repairs slews over
+# the limit (the test inputs' nets too) and setup within 5 ps, takes hold
+# buffers off paths within 20 ps of setup where hold allows, delays early
+# gated port registers and takes late ones off their leaf buffer, and gives
+# far registers of a clock leaf a buffer of their own. The second mends
+# what the first one's routing left, with the port steps held off, and pads
+# hold on the stream outputs against the fast corner's reference by 60 ps
+# more. Its result is the variant that sign-off reads.
+TOP_FIX_VARIANT := final
+TOP_FIX_FIRST := eco1
+TOP_FIX_FIRST_SLACK := build/signoff/$(TOP)_slack_$(TOP_FIX_FIRST)
 TOP_FIX_RESULTS := $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_VARIANT)
-TOP_FIX_REPORTS := $(TOP_BUILD)/reports/asap7/$(TOP)/$(TOP_FIX_VARIANT)
-TOP_FIX_LOGS := $(TOP_BUILD)/logs/asap7/$(TOP)/$(TOP_FIX_VARIANT)
 
-.PHONY: top-fix
-top-fix: $(TOP_FIX_RESULTS)/6_final.gds
-
-$(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_FIX_SOURCE)/6_final.odb $(TOP_HOOKS)/eco_fix.tcl
-	mkdir -p $(TOP_FIX_RESULTS) $(TOP_FIX_REPORTS) $(TOP_FIX_LOGS)
-	cp $(TOP_FIX_SOURCE)/6_1_fill.sdc $(@:.odb=.sdc)
-	FLOW_ODB=$(TOP_FIX_SOURCE)/6_final.odb FLOW_SDC=$(TOP_FIX_SLACK)/timing/func/SS/effective.sdc \
-	FLOW_ECO_ODB=$@ FLOW_ECO_REPORTS=$(TOP_FIX_REPORTS) \
+# $(1) variant, $(2) variant before, $(3) slack run on it, $(4) settings
+define top_fix_round
+$(TOP_BUILD)/results/asap7/$(TOP)/$(1)/6_1_fill.odb: $(TOP_BUILD)/results/asap7/$(TOP)/$(2)/6_final.odb $(TOP_HOOKS)/eco_fix.tcl
+	mkdir -p $$(@D) $(TOP_BUILD)/reports/asap7/$(TOP)/$(1) $(TOP_BUILD)/logs/asap7/$(TOP)/$(1)
+	cp $(TOP_BUILD)/results/asap7/$(TOP)/$(2)/6_1_fill.sdc $$(@:.odb=.sdc)
+	FLOW_ODB=$(TOP_BUILD)/results/asap7/$(TOP)/$(2)/6_final.odb FLOW_SDC=$(3)/timing/func/SS/effective.sdc \
+	FLOW_SDC_FAST=$(3)/timing/func/FF/effective.sdc \
+	FLOW_ECO_ODB=$$@ FLOW_ECO_REPORTS=$(TOP_BUILD)/reports/asap7/$(TOP)/$(1) \
 	FLOW_LIBS_slow="$(LANE_SS_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,slow)" \
 	FLOW_LIBS_typical="$(subst _SS_,_TT_,$(LANE_SS_LIBS)) $(TOP_MACRO_LIBS) $(call lane_view_lib,typical)" \
 	FLOW_LIBS_fast="$(LANE_FF_LIBS) $(TOP_MACRO_LIBS) $(call lane_view_lib,fast)" \
-	FLOW_SPEF_slow=$(TOP_FIX_SLACK)/parasitics/SS.spef FLOW_SPEF_typical=$(TOP_FIX_SLACK)/parasitics/TT.spef \
-	FLOW_SPEF_fast=$(TOP_FIX_SLACK)/parasitics/FF.spef \
+	FLOW_SPEF_slow=$(3)/parasitics/SS.spef FLOW_SPEF_typical=$(3)/parasitics/TT.spef \
+	FLOW_SPEF_fast=$(3)/parasitics/FF.spef \
 	FLOW_DONT_USE="$(TOP_LAYOUT_DONT_USE)" FILL_CELLS="$(TOP_FILL_CELLS)" \
-	FLOW_SETUP_MARGIN=0.020 FLOW_HOLD_MARGIN=0.010 \
-	FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
-	FLOW_PORT_EARLY=0.030 FLOW_PORT_LATE=0.020 FLOW_CLOCK_DELAY_STEP=0.031 FLOW_CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_R \
+	FLOW_HOLD_MARGIN=0.010 FLOW_CLOCK_SPLIT_SLEW=0.062 FLOW_CLOCK_SPLIT_BUFFER=BUFx8_ASAP7_75t_SL \
+	FLOW_CLOCK_DELAY_STEP=0.031 FLOW_CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_R \
 	FLOW_DETOUR_REACH=40 FLOW_DETOUR_SIDE_SLACK=0.1 FLOW_SLEW_MARGIN=5 FLOW_SETUP_REPAIR_MARGIN=0.005 \
-	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco_fix.tcl 2>&1 | tee $(TOP_FIX_LOGS)/6_0_fix.log; \
-	test -f $@
+	$(4) \
+	$(OPENROAD_EXE) -exit -no_init -threads 6 $(TOP_HOOKS)/eco_fix.tcl 2>&1 | tee $(TOP_BUILD)/logs/asap7/$(TOP)/$(1)/6_0_fix.log; \
+	test -f $$@
 
-$(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_FIX_VARIANT) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
+$(TOP_BUILD)/results/asap7/$(TOP)/$(1)/6_final.gds: $(TOP_BUILD)/results/asap7/$(TOP)/$(1)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(1) ADDITIONAL_GDS=$(CURDIR)/$(LANE_BUILD)/results/asap7/$(LANE)/eco/6_final.gds \
 	  PRE_FINAL_REPORT_TCL=$(CURDIR)/$(TOP_HOOKS)/final_report.tcl do-6_report do-gds
+endef
+
+$(eval $(call top_fix_round,$(TOP_FIX_FIRST),base,$(TOP_SLACK_OUT),\
+  FLOW_SETUP_MARGIN=0.020 FLOW_PORT_EARLY=0.030 FLOW_PORT_LATE=0.020 FLOW_OUTPUT_HOLD_MARGIN=0))
+$(eval $(call top_fix_round,$(TOP_FIX_VARIANT),$(TOP_FIX_FIRST),$(TOP_FIX_FIRST_SLACK),\
+  FLOW_SETUP_MARGIN=0 FLOW_PORT_EARLY=1 FLOW_PORT_LATE=1 FLOW_OUTPUT_HOLD_MARGIN=0.060))
+
+.PHONY: top-fix top-fix-first top-slack-first
+top-fix-first: $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_FIRST)/6_final.gds
+
+top-slack-first:
+	$(call signoff_slack,$(TOP_FIX_FIRST),$(TOP_FIX_FIRST_SLACK))
+
+top-fix:
+	$(MAKE) --no-print-directory top-fix-first
+	$(MAKE) --no-print-directory top-slack-first
+	$(MAKE) --no-print-directory $(TOP_FIX_RESULTS)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the timing ECO included, then
