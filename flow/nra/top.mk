@@ -252,7 +252,7 @@ top-slack:
 # gated port registers and takes late ones off their leaf buffer, and gives
 # far registers of a clock leaf a buffer of their own. The second mends
 # what the first one's routing left, with the port steps held off, and pads
-# hold on the stream outputs against the fast corner's reference by 60 ps
+# hold on the stream outputs against the fast corner's reference by 45 ps
 # more. Its result is the variant that sign-off reads.
 TOP_FIX_VARIANT := final
 TOP_FIX_FIRST := eco1
@@ -288,7 +288,7 @@ endef
 $(eval $(call top_fix_round,$(TOP_FIX_FIRST),base,$(TOP_SLACK_OUT),\
   FLOW_SETUP_MARGIN=0.020 FLOW_PORT_EARLY=0.030 FLOW_PORT_LATE=0.020 FLOW_OUTPUT_HOLD_MARGIN=0))
 $(eval $(call top_fix_round,$(TOP_FIX_VARIANT),$(TOP_FIX_FIRST),$(TOP_FIX_FIRST_SLACK),\
-  FLOW_SETUP_MARGIN=0 FLOW_PORT_EARLY=1 FLOW_PORT_LATE=1 FLOW_OUTPUT_HOLD_MARGIN=0.060))
+  FLOW_SETUP_MARGIN=0 FLOW_PORT_EARLY=1 FLOW_PORT_LATE=1 FLOW_OUTPUT_HOLD_MARGIN=0.045))
 
 .PHONY: top-fix top-fix-first top-slack-first
 top-fix-first: $(TOP_BUILD)/results/asap7/$(TOP)/$(TOP_FIX_FIRST)/6_final.gds
