@@ -509,3 +509,36 @@ Each run that decided something has a record beside this table.
      -
      -
      - ``errors-rows.rst``
+   * - top, first of two timing ECO rounds, slack and electrical; slew
+       failed on three pins of one net
+     - nra
+     - GDS
+     - +6.5 (SS, extracted)
+     - 0
+     - +14.1
+     -
+     - 0 (router)
+     - 301,592 die
+     - ``flat-input-margin.rst``
+   * - lane, whole run in ``make signoff`` from an empty build (commit
+       f8ff5e0)
+     - nra_lane
+     - signed off
+     - +32.8 (SS, extracted)
+     - 0
+     - +6.3
+     -
+     - 0 (router), 0 (deck)
+     - 32,170 die, 55,764 cells after synthesis
+     - ``flat-input-margin.rst``
+   * - top, second timing ECO round, whole run in ``make signoff`` from an
+       empty build (commit f8ff5e0); flat timing met
+     - nra
+     - signed off
+     - +5.3 (SS, extracted)
+     - 0
+     - +16.0
+     -
+     - 0 (router), 0 (deck)
+     - 301,592 die, 39,323 cells after synthesis
+     - ``flat-input-margin.rst``

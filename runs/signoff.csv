@@ -10,19 +10,19 @@ nra,bench_sustained_start_ns,47
 nra,bench_virus_end_ns,4799
 nra,bench_virus_pairs_per_cycle,30.76
 nra,bench_virus_start_ns,47
-nra,cell_area_um2,13236.6
+nra,cell_area_um2,13220.7
 nra,core_area_um2,296734
 nra,die_area_um2,301592
 nra,excepted_endpoints,162
 nra,exceptions,15
-nra,hold_slack_ns,0.014083
+nra,hold_slack_ns,0.015964
 nra,max_delays_ns,10.889
 nra,period_ns,0.889
-nra,power_mw,375.933
-nra,setup_slack_ns,0.002324
+nra,power_mw,375.82
+nra,setup_slack_ns,0.00531
 nra,synth_cells,39323
 nra,timed_endpoints,160332
-nra,wire_length_um,2.83857e+06
+nra,wire_length_um,2.83856e+06
 nra_lane,bench_cycles,5449
 nra_lane,bench_egress_values_per_cycle_after_stall,32.38
 nra_lane,bench_pairs_per_cycle,30.12
