@@ -58,7 +58,7 @@ southwest corner, and the LEF gives each pin's exact shape.
        eight (bits 32 to 39) along the band
 
 The figures come from the final DEF of the delivered layout
-(``runs/settle-both-words.rst``).
+(``runs/flat-input-margin.rst``).
 
 Clock
 -----
@@ -83,27 +83,27 @@ across the lanes and the top.
      -
      - ``make checks`` (flat, both netlists)
    * - skew across partitions
-     - 18.7 ps
+     - 18.9 ps
      -
      -
      - ``make checks``
    * - mean arrival at the 2,423 ``clk`` port registers
-     - 502.0 ps
-     - 392.5 ps
-     - 334.3 ps
+     - 502.1 ps
+     - 392.7 ps
+     - 334.4 ps
      - top's whole run
    * - skew among those registers (limit 44.45 ps)
-     - 22.6 ps
-     - 20.9 ps
-     - 22.4 ps
+     - 22.5 ps
+     - 21.0 ps
+     - 22.7 ps
      - top's whole run
    * - mean arrival at the 9 ``tck`` port registers
-     - 261.0 ps
-     - 204.0 ps
-     - 175.4 ps
+     - 262.4 ps
+     - 205.2 ps
+     - 176.6 ps
      - top's whole run
 
-The figures come from the delivered layout (``runs/settle-both-words.rst``).
+The figures come from the delivered layout (``runs/flat-input-margin.rst``).
 
 The port budgets below count from the mean clock arrival at the port
 registers, which lies one insertion delay after the pin. The block's Liberty
@@ -132,19 +132,19 @@ add a register slice outside if your wire is longer than planned.
      - Worst slack inside, top's final layout
    * - ``s_axis_*`` inputs, ``s_axis_tready``
      - 355 ps
-     - setup +2.3 ps at SS (``s_axis_tdata[1022]``), hold +52.6 ps at FF
+     - setup +25.4 ps at SS (``s_axis_tdata[656]``), hold +42.7 ps at FF
        (``s_axis_tdest[0]``)
    * - ``m_axis_*`` outputs, ``m_axis_tready``
      - 445 ps
-     - setup +114.4 ps at SS (``m_axis_tdata[932]``), hold +55.9 ps at FF
-       (``m_axis_tdata[396]``); ``m_axis_tready`` setup +16.1 ps at SS
+     - setup +115.0 ps at SS (``m_axis_tdata[932]``), hold +73.1 ps at FF
+       (``m_axis_tdata[31]``); ``m_axis_tready`` setup +22.3 ps at SS
    * - test ports, scan ports
      - 10 ns (half the ``tck`` period)
-     - ``tdo`` setup +8.48 ns at SS (func mode), hold +429 ps at FF (shift
+     - ``tdo`` setup +8.48 ns at SS (func mode), hold +430 ps at FF (shift
        and capture modes)
 
 The slack figures come from the top's whole sign-off run on the delivered
-layout (``runs/settle-both-words.rst``). Your neighbour on the west must deliver
+layout (``runs/flat-input-margin.rst``). Your neighbour on the west must deliver
 ``s_axis_*`` within 355 ps of the registers' clock, and the bridge must
 capture ``m_axis_*`` with 445 ps left for its wire and setup.
 
@@ -208,22 +208,22 @@ its own rail under it.
      - Value
      - Run
    * - block power, as the top's IR analysis counts it
-     - 375.9 mW (each lane at 69.25 mW, from the lane's own whole run)
+     - 375.8 mW (each lane at 69.25 mW, from the lane's own whole run)
      - top's whole run
    * - each lane at the virus
      - 69.25 mW (SRAMs 43.2 as sign-off counts them)
      - lane's whole run
    * - current in each rail
      - 537 mA (671 mA at 1.25 times virus power)
-     - from 375.9 mW at 0.70 V
+     - from 375.8 mW at 0.70 V
    * - mean current a bump
      - 8.5 mA (63 bumps a rail)
      - from 537 mA
    * - cell power, virus against the sustained workload
-     - 166.57 mW against 160.84 mW
+     - 166.46 mW against 160.83 mW
      - ``make checks`` on the final netlists
 
-The runs are those of the delivered layout (``runs/settle-both-words.rst``).
+The runs are those of the delivered layout (``runs/flat-input-margin.rst``).
 
 The SRAM figures rest on typical-only macro models and on the specification's
 per-macro access power, so they are estimates. Leakage is under 1 mW at each
@@ -251,7 +251,7 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - Run
    * - top, worst node
      - 1.5%
-     - 1.34% (9.38 mV, x = 6.1 um, y = 123.4 um)
+     - 1.30% (9.12 mV, x = 28.5 um, y = 13.0 um, at the descriptor SRAM)
      - 1.32% (9.24 mV, x = 78.7 um, y = 302.9 um, in lane 0's outline)
      - top's whole run
    * - inside a lane
@@ -261,22 +261,22 @@ shared out as 1.5% for the top (bumps to lane pins and the top's cells) and
      - lane's whole run
    * - bump to lane cell, bound (worst of each level added)
      - 2.4%
-     - 2.17%
+     - 2.13%
      - 1.81%
      - sum of the rows above
    * - the same at 1.25 times virus power
      - 3%
-     - 2.71%
+     - 2.66%
      - 2.27%
      - scaled
 
-The runs are those of the delivered layout (``runs/settle-both-words.rst``).
+The runs are those of the delivered layout (``runs/flat-input-margin.rst``).
 
 Sign-off feeds every bump at the ideal supply. The drop ahead of the bump pads
 (package, bumps and the chip's own supply network) therefore belongs to the
 chip and is not part of the block's 3%. At 1.25 times virus power the block
-uses at most 2.71% of its 3% on VDD and 2.27% on VSS, which leaves about
-0.29% (2.0 mV) of VDD and 0.73% (5.1 mV) of VSS to the chip. The static analysis at both levels is described in
+uses at most 2.66% of its 3% on VDD and 2.27% on VSS, which leaves about
+0.34% (2.4 mV) of VDD and 0.73% (5.1 mV) of VSS to the chip. The static analysis at both levels is described in
 ``ir.rst``.
 
 Scan

@@ -692,11 +692,11 @@ With the final virus and the final layouts, the two levels read as follows.
      - 1.5%
      - base layout of commit f2335e7, ``--only power,ir``
    * - top, delivered layout
-     - 375.9 mW (lanes at 69.25 mW each)
-     - 1.34% (9.38 mV, west edge of the band)
+     - 375.8 mW (lanes at 69.25 mW each)
+     - 1.30% (9.12 mV, descriptor SRAM)
      - 1.32% (9.24 mV, in lane 0's outline)
      - 1.5%
-     - top's whole run of ``runs/settle-both-words.rst``
+     - top's whole run of ``runs/flat-input-margin.rst``
    * - lane
      - 68.9 mW
      - 0.483% (3.38 mV)
@@ -708,24 +708,20 @@ With the final virus and the final layouts, the two levels read as follows.
      - 0.825% (5.78 mV, a clock leaf buffer at a row end beside tile SRAM 0)
      - 0.492% (3.45 mV)
      - 0.9%
-     - lane's whole run of ``runs/settle-both-words.rst``
+     - lane's whole run of ``runs/flat-input-margin.rst``
 
 Added worst to worst, the bound from a bump to a lane cell on the delivered
-layouts is 2.17% on VDD and 1.81% on VSS at virus power, or 2.71% and 2.27% at
+layouts is 2.13% on VDD and 1.81% on VSS at virus power, or 2.66% and 2.27% at
 1.25 times virus power, against 3%.
 
-Not yet checked
----------------
+Decks and open items
+--------------------
 
-The kit's DRC deck, LVS and the router's check passed on the final top
-layout of release 1.0, the grid ECO's straps included
-(``runs/signoff-release.rst``). They have not yet run on a layout whose grid
-is built at the floorplan, where pdngen lays the lane straps and their cut
-arrays. What follows is still open or only estimated.
+The kit's DRC deck, LVS and the router's check passed in both whole runs on
+the delivered layouts, whose grid is built at the floorplan
+(``runs/flat-input-margin.rst``). What follows is still open or only
+estimated.
 
-* The top counts each lane at the 71.6 mW of the lane's previous whole run,
-  above its 68.9 mW at the final virus, so its drop at the lanes errs on the
-  safe side.
 * The maps of the top after the fix are drawn from ``ir1``, whose grid is that
   of the final layout on the third timing ECO's netlist.
 * The lane's parasitics for sign-off are extracted without the top's metal.

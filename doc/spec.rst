@@ -733,7 +733,7 @@ while every lane keeps its full rate.
 The power check (``make check-power``) simulates both runs on the final netlists
 and prices each over its own traffic window, from the first START accepted to
 the last summary line, at TT. The figures below come from the final netlists
-of the delivered layouts (``runs/settle-both-words.rst``). Each run retires the
+of the delivered layouts (``runs/flat-input-margin.rst``). Each run retires the
 same pairs a cycle there as on the RTL.
 
 .. list-table::
@@ -744,10 +744,10 @@ same pairs a cycle there as on the RTL.
      - Cell power
    * - ``+test=virus``
      - 30.76
-     - 166.57 mW
+     - 166.46 mW
    * - ``+test=sustained``
      - 30.12
-     - 160.84 mW
+     - 160.83 mW
 
 A one-depth stimulus without nulls (``+test=flat_virus``) drew 188.98 mW on the
 netlists of an earlier layout, but it lies outside the definition and is kept
