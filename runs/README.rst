@@ -542,3 +542,14 @@ Each run that decided something has a record beside this table.
      - 0 (router), 0 (deck)
      - 301,592 die, 39,323 cells after synthesis
      - ``flat-input-margin.rst``
+   * - both levels, ``--release`` runs on the layouts of commit f8ff5e0, at
+       commit dadbe49
+     - nra_lane, nra
+     - signed off, release
+     - +32.8 (lane), +5.3 (top)
+     - 0
+     - +6.3 (lane), +16.0 (top)
+     -
+     - 0 (router), 0 (deck)
+     -
+     - ``flat-input-margin.rst``

@@ -167,9 +167,25 @@ Flat setup at SS is worst on the same register as sign-off's
 input inside each lane (``u_front.u_vector.vec_offsets[296]``), the lane's
 own worst hold, no longer at a port. The lane's SLVT share is 13.4%.
 
+Release runs
+------------
+
+In the same clone, moved on to commit dadbe49 (which adds only this record,
+documents and ``runs/signoff.csv``), on the builds above::
+
+   signoff run signoff/nra_lane.toml --release -j 6 --out build/signoff/nra_lane_release
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS nra_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/nra.toml --release -j 8 --out build/signoff/nra_release
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS nra: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's run took 69 minutes and the top's 88, side by side from 15:29 and
+15:47.
+
 Not done or still open:
 
-* No ``--release`` run was made.
 * The flat hold margin at FF is 6.3 ps, on a scan input inside the lanes,
   the same as the lane's own hold margin.
 * The ECO's own timer reads hold at FF about 11 ps below sign-off at the
